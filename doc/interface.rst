@@ -1,0 +1,330 @@
+Maryport-BXA interface
+======================
+
+This document gives everything that is seen at the ports and in the registers of
+Maryport-BXA (``bxa_top``) and of its lane partition (``bxa_lane``). You can verify the
+block from it alone. Times are in core cycles of ``clk_core`` (6.237 ns) unless stated.
+A crossing is four core cycles, marked by ``bx_strobe``.
+
+Ports of ``bxa_top``
+--------------------
+
+======================== ===== ====== ===========================================================
+Port                     Dir   Width  Function
+======================== ===== ====== ===========================================================
+``clk_core``             in    1      core clock, 160.32 MHz, north edge
+``rst_n``                in    1      asynchronous reset, active low, north edge
+``bx_strobe``            in    1      crossing strobe, high for one cycle in four, on ``clk_core``
+``cfg_req``              in    1      register request
+``cfg_we``               in    1      register write (1) or read (0)
+``cfg_addr``             in    16     register address (word address)
+``cfg_wdata``            in    32     write data
+``cfg_ack``              out   1      access complete, one cycle
+``cfg_rdata``            out   32     read data, valid with ``cfg_ack``
+``rxN_clk``              in    1      recovered clock of lane N (N = 0 to 3), south edge
+``rxN_data``             in    64     lane word, two 32-bit hit records, on ``rxN_clk``
+``rxN_valid``            in    1      lane word present, on ``rxN_clk``
+``rxN_lock``             in    1      lane CDR locked, on ``rxN_clk``
+``up0_data``, ``up1_data`` out 64     event queue words, on ``clk_core``
+``up0_valid``, ``up1_valid`` out 1    event queue word present
+``scan_clk``             in    1      scan shift clock, 25 MHz, ``shift`` mode only
+``scan_mode``            in    1      selects ``scan_clk`` and the scan reset path; 0 in ``func``
+``scan_en``              in    1      scan shift enable; 0 in ``func``
+``scan_in``              in    48     scan chain inputs
+``scan_out``             out   48     scan chain outputs
+======================== ===== ====== ===========================================================
+
+The south edge carries, west to east, ``rx0_``, ``rx1_``, ``up0_``, ``up1_``, ``rx2_`` and
+``rx3_``. The north edge carries ``clk_core``, ``rst_n``, ``bx_strobe``, ``cfg_``, ``scan_clk``,
+``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_out``.
+
+``scan_in[10*N+9:10*N]`` and ``scan_out[10*N+9:10*N]`` carry the ten chains of lane
+partition N. ``scan_in[47:40]`` and ``scan_out[47:40]`` carry the eight chains of the top.
+
+Ports of ``bxa_lane``
+---------------------
+
+======================== ===== ====== ===========================================================
+Port                     Dir   Width  Function
+======================== ===== ====== ===========================================================
+``clk_core``             in    1      core clock
+``rx_clk``               in    1      this lane's recovered clock
+``scan_clk``             in    1      scan shift clock
+``rst_n``                in    1      asynchronous reset, active low
+``rx_data``              in    64     lane word, on ``rx_clk``
+``rx_valid``             in    1      lane word present, on ``rx_clk``
+``rx_lock``              in    1      lane CDR locked, on ``rx_clk``
+``bx_strobe``            in    1      crossing strobe from the top's bunch counter
+``bx_number``            in    12     number of the crossing that starts at this strobe
+``cfg_req``              in    1      register request, lane address space
+``cfg_we``               in    1      register write
+``cfg_addr``             in    12     lane register address
+``cfg_wdata``            in    32     write data
+``cfg_ack``              out   1      access complete
+``cfg_rdata``            out   32     read data, valid with ``cfg_ack``
+``cfg_rx_reset``         in    1      rx-domain soft reset request, level, on ``clk_core``
+``cfg_core_reset``       in    1      core-domain soft reset request, level, on ``clk_core``
+``cfg_rx_in_reset``      out   1      rx domain held in reset, on ``clk_core``
+``cfg_core_in_reset``    out   1      core domain held in reset, on ``clk_core``
+``slot_valid``           out   1      slot link word present
+``slot_ready``           in    1      top accepts the slot link word
+``slot_data``            out   64     slot link word
+``scan_mode``            in    1      as at the top
+``scan_en``              in    1      as at the top
+``scan_in``              in    10     scan chain inputs: chain 0 is the rx domain, 1 to 9 the core
+``scan_out``             out   10     scan chain outputs
+======================== ===== ====== ===========================================================
+
+The lane pins (``rx_``) are on the south edge. ``clk_core``, ``rst_n``, ``bx_``, ``cfg_``,
+``slot_`` and ``scan_`` are on the north edge. ``BANKS`` sets the number of slot banks and
+changes no port.
+
+Lane words
+----------
+
+One word arrives per ``rx_clk`` cycle while ``rx_valid`` is high. A word with
+``rx_valid`` low, or any word while ``rx_lock`` is low, is an idle word and is not stored.
+Each crossing of a lane is framed as one header word followed by hit words.
+
+Header word:
+
+======== ===========================================================
+Bits     Content
+======== ===========================================================
+63       0
+62:48    marker ``15'h5C3A``
+47:32    0
+31       0
+30:12    0
+11:0     crossing number
+======== ===========================================================
+
+Hit word: bits 63:32 hold the record of chips 2-3 and bits 31:0 the record of
+chips 0-1. A word whose bit 63 and bit 31 are both 0 and that is not a header word is a
+filler word and carries no hit.
+
+========= ============ =====================================================
+Bits      Field        Meaning
+========= ============ =====================================================
+31        present      1 for a hit
+30:29     chip         front-end chip; bit 30 is 1 in the high half only
+28:21     pixel        pixel number in the chip
+20:11     TOA          time of arrival in the crossing, 10 bits
+10:2      TOT          time over threshold, 9 bits
+1:0       reserved     0
+========= ============ =====================================================
+
+The frame aligner locks after three consecutive header words whose crossing numbers
+increase by one. It loses lock on a header whose number is not the previous number plus
+one, and locks again by the same rule. Hits that arrive while the aligner is not locked
+are dropped and counted. A lane frame must reach the pins between the strobe of its
+crossing and eight crossings later.
+
+Walk correction
+---------------
+
+Each hit is corrected with its pixel's calibration entry. The corrected time is
+
+``t = TOA - offset - ((slope * TOT) >> 6)``
+
+with ``offset`` a signed 11-bit value and ``slope`` an unsigned 8-bit value. A result
+from -1024 to -1 moves the hit to the previous crossing (time ``t + 1024``), 0 to 1023
+keeps it, and 1024 to 2047 moves it to the next crossing (time ``t - 1024``). A hit
+whose result lies outside -1024 to 2047 is dropped and counted as out of range.
+
+Slot link (``slot_``)
+---------------------
+
+A word is transferred in each cycle where ``slot_valid`` and ``slot_ready`` are both
+high. ``slot_valid`` never falls, and ``slot_data`` never changes, while a word waits
+for ``slot_ready``. The lane sends one record for every crossing whose slot closes, in
+crossing order, even a record with no hits. The first word of a record holds the lane
+header item in bits 31:0 and the first hit item, or 0, in bits 63:32. Each further word
+holds two hit items, the earlier in bits 31:0, and a last word with one hit has 0 in
+bits 63:32.
+
+Lane header item:
+
+======== =================== ===================================================
+Bits     Field               Meaning
+======== =================== ===================================================
+31:20    crossing            crossing number of the slot
+19:14    count               hit items that follow, 0 to 8 times ``BANKS``
+13       reset               the lane's core or rx domain was reset since the last record
+12       buffer              elastic buffer restart, overflow or underflow since the last record
+11       unlocked            frame aligner not locked at some time since the last record
+10       dropped             hits of this crossing were dropped in the lane
+9:0      0
+======== =================== ===================================================
+
+Hit item, as sent on the slot link and in events:
+
+======== ============ =====================================================
+Bits     Field        Meaning
+======== ============ =====================================================
+31:30    lane         0 on the slot link; the lane number in events
+29:28    chip         front-end chip
+27:20    pixel        pixel number
+19:10    time         corrected time in the crossing
+9:1      TOT          time over threshold
+0        pileup       1 if tagged as out-of-time pileup
+======== ============ =====================================================
+
+Within a record the hits of bank 0 come first, then bank 1 and so on, each bank's hits
+in the order in which they were written to the bank. A hit goes to bank
+``(chip * 256 + pixel) mod BANKS``.
+
+Pileup tag. Where two or more hits of one slot and one bank share chip and pixel, each of
+them but the one nearest the in-time window is tagged. The distance of a hit is 0 when
+``win_lo <= time <= win_hi``, ``win_lo - time`` below the window and ``time - win_hi``
+above it. Of hits at equal distance the one written first is kept untagged.
+
+Uplinks (``up0_``, ``up1_``)
+----------------------------
+
+Event queue 0 drives ``up0_`` and holds the events of even crossings; queue 1 drives
+``up1_`` and holds odd crossings. ``upN_valid`` is high for each word; there is no back
+pressure. An event is one event header item and its hit items, two items to a word. The
+first word holds the event header in bits 31:0 and the first hit item, or 0, in bits
+63:32. The hits of lane 0 come first, then lanes 1, 2 and 3, each lane's hits in slot
+link order. A last word with one hit has 0 in bits 63:32.
+
+Event header item:
+
+======== =================== ===================================================
+Bits     Field               Meaning
+======== =================== ===================================================
+31:20    crossing            crossing number
+19:12    count               hit items in the event, 0 to 32 times ``BANKS``
+11:8     late                bit N: lane N had no record in the window
+7:4      flagged             bit N: lane N's record had a flag bit set, or lane N was in reset
+3        overload            events were dropped in this queue since the last written event
+2:0      0
+======== =================== ===================================================
+
+Event timing. The window of crossing n opens at the strobe that starts crossing n+16,
+when every lane's slot of crossing n closes, and ends four strobes later, at the strobe
+of crossing n+20 in normal counting. Windows are counted in strobes, so a preset of the
+bunch counter ends the open windows on time. Lanes send a record only after its slot
+closes, so the first arrival never comes before the window opens. A record is on time if
+its first word is offered (``slot_valid`` high) before the window ends, even if the top
+accepts it later. A record offered after the end, or for a crossing that has no open
+window, is discarded and counted in ``LATE``. A lane with no record in the window is
+flagged in the event's ``late`` field. Events leave each queue in crossing order. An event
+that does not fit in its queue when it is written is dropped whole and counted, and the
+next event written to that queue has ``overload`` set.
+
+At the strobe that starts crossing c, each lane closes the slot of crossing c-16 and
+sends its record with that crossing number. Hits stored in that slot for another crossing
+(after a preset) are dropped, counted in ``REUSED``, and the record has ``dropped`` set.
+
+Register port (``cfg_``)
+------------------------
+
+An access starts when ``cfg_req`` is high and ends in the cycle where ``cfg_ack`` is
+high. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` must stay constant from the rising of
+``cfg_req`` to ``cfg_ack``. ``cfg_ack`` is high for exactly one cycle per access, and
+``cfg_rdata`` is valid in that cycle (0 for a write). ``cfg_req`` may stay high into a
+new access in the cycle after ``cfg_ack``. A top register is acknowledged within 4 cycles.
+A lane register within 8 cycles, and a calibration entry within 8 cycles after a cycle in
+which the lane's walk pipeline has no hit for that SRAM. An address that selects nothing
+reads 0 and ignores writes.
+
+``cfg_addr[15:12]`` selects the top (0) or lane N (N+1). The lane port carries
+``cfg_addr[11:0]``.
+
+Top registers (``cfg_addr[15:12]`` = 0):
+
+========= ============== ==== ===========================================================
+Address   Name           Acc  Content
+========= ============== ==== ===========================================================
+0x0000    ID             RO   ``32'hB7A0_0104``: block code and ``BANKS`` in bits 3:0
+0x0001    LANE_RESET     RW   bits 3:0 rx soft reset of lanes 0 to 3; bits 11:8 core soft reset; reset 0
+0x0002    STATUS         RO   bits 3:0 lane rx domain in reset; bits 11:8 lane core domain in reset
+0x0003    BX_PRESET      RW   write: the next strobe starts crossing ``wdata[11:0]``; read: last crossing started
+0x0004    REFUSED        RW   bit 0 set when an access to a lane in reset was refused; bits 19:16 lane; write 1 to bit 0 clears
+0x0008    EVENTS0        RC   events written to queue 0
+0x0009    EVENTS1        RC   events written to queue 1
+0x000A    DROPPED0       RC   events dropped whole in queue 0
+0x000B    DROPPED1       RC   events dropped whole in queue 1
+0x000C    LATE0..3       RC   0x000C to 0x000F: records of lane N discarded as late
+========= ============== ==== ===========================================================
+
+Lane registers (``cfg_addr[15:12]`` = N+1, ``cfg_addr[11:0]`` below):
+
+========= ============== ==== ===========================================================
+Address   Name           Acc  Content
+========= ============== ==== ===========================================================
+0x000     WINDOW         RW   bits 9:0 ``win_lo``, bits 25:16 ``win_hi``; reset ``win_lo`` 384, ``win_hi`` 639
+0x001     STATE          RO   bit 0 aligner locked; bit 1 buffer running; bits 7:4 buffer depth (synchronized difference)
+0x010     MOVES          RC   elastic buffer moves (skips and holds)
+0x011     RESTARTS       RC   elastic buffer restarts
+0x012     OVERFLOWS      RC   elastic buffer overflows
+0x013     UNDERFLOWS     RC   elastic buffer underflows
+0x014     LOCK_LOSSES    RC   frame aligner losses of lock
+0x015     UNLOCKED_HITS  RC   hits dropped while the aligner was not locked
+0x016     RANGE          RC   hits dropped as out of range after walk correction
+0x017     EARLY          RC   hits refused at the bank because their slot had not opened
+0x018     LATE           RC   hits refused at the bank because their slot had closed
+0x019     SLOT_FULL      RC   hits refused because their slot held eight hits of that bank
+0x01A     QUEUE_FULL     RC   hits dropped at a full write queue
+0x01B     REUSED         RC   hits lost unread when their slot reopened
+0x01C     HITS           RC   hits written to the banks
+0x01D     PILEUP         RC   hits tagged as pileup
+0x400     CAL_LO         RW   0x400 to 0x5FF: calibration of chips 0-1, entry ``chip[0]*256 + pixel``
+0x600     CAL_HI         RW   0x600 to 0x7FF: calibration of chips 2-3, entry ``chip[0]*256 + pixel``
+========= ============== ==== ===========================================================
+
+Calibration entry: bits 10:0 ``offset`` (signed), bits 18:11 ``slope``, bits 31:19 stored
+and read back but unused. Calibration is not reset. Each SRAM word holds the entries of
+an even and an odd pixel.
+
+RC marks a 16-bit event counter that saturates at 65535, reads in bits 15:0 and is
+cleared by any write. RO registers ignore writes.
+
+Where requests meet
+-------------------
+
+=========================================== ==============================================
+Case                                        Outcome
+=========================================== ==============================================
+Calibration access and a hit in one cycle   The hit uses the SRAM. The access waits for a
+                                            cycle with no hit for that SRAM; every header
+                                            word gives one.
+Counter read while it counts                The read returns the value before that cycle's
+                                            event; the event is counted.
+Counter write while it counts               The counter is cleared and that cycle's event
+                                            is counted, so it reads 1.
+Access to a lane whose core domain is in    The top completes it: a write is ignored, a
+reset                                       read returns 0, and REFUSED is set.
+reset, or that is entering or leaving reset
+``BX_PRESET`` write and a strobe in one     That strobe starts the preset crossing.
+cycle
+Bank write and slot read-out in one cycle   The write wins while the bank's write queue
+                                            holds two or more hits, else the read-out.
+Two hits for one bank in one cycle          Both enter the write queue, the low half first.
+Hit for a full write queue                  The hit is dropped and counted in QUEUE_FULL.
+=========================================== ==============================================
+
+Resets
+------
+
+``rst_n`` clears every register of both levels except the calibration SRAMs' contents,
+and every domain leaves reset two cycles of its own clock after ``rst_n`` rises.
+
+A lane's core soft reset (``LANE_RESET`` bits 11:8) first stops that lane's slot link,
+elastic buffer read, SRAM enables and register port, then, four cycles later, resets the
+lane's core domain. ``cfg_core_in_reset`` is high from the first of these cycles until
+four cycles after the domain has left reset. While it is high the top discards a partial
+record from that lane, flags the lane in every event, and refuses register accesses to
+it. Core soft reset clears the lane's counters, slots and queues; the rx domain keeps
+running and the elastic buffer restarts when the core leaves reset.
+
+A lane's rx soft reset (``LANE_RESET`` bits 3:0) first makes the elastic buffer's read
+side output idle words, then resets the lane's rx domain once the request has crossed
+into it, which clears the stored valid bits. ``cfg_rx_in_reset`` is high from the request
+until the rx domain has left reset and its release has crossed back. The read side
+restarts when it sees the write side running again. Registers stay accessible.
+
+No port accepts a transfer while the logic behind it is in reset: ``slot_valid`` is low
+and lane words are not stored.
