@@ -137,7 +137,8 @@ Slot link (``slot_``)
 
 A word is transferred in each cycle where ``slot_valid`` and ``slot_ready`` are both
 high. ``slot_valid`` never falls, and ``slot_data`` never changes, while a word waits
-for ``slot_ready``. The lane sends one record for every crossing whose slot closes, in
+for ``slot_ready``. The one exception is a core soft reset of the lane, which stops the
+link at once, even inside a record (see Resets). The lane sends one record for every crossing whose slot closes, in
 crossing order, even a record with no hits. The first word of a record holds the lane
 header item in bits 31:0 and the first hit item, or 0, in bits 63:32. Each further word
 holds two hit items, the earlier in bits 31:0, and a last word with one hit has 0 in

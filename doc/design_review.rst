@@ -1,0 +1,177 @@
+Maryport-BXA design review
+==========================
+
+The plan of Maryport-BXA was reviewed against the requirements before any design work,
+and each fault was shown with a concrete failing case. The fixes are part of the
+*Maryport-BXA specification*. The last column names the testbench run or the check that
+covers each case, and "planned" marks one that does not exist yet. No row is claimed to
+pass here.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Two lanes at the lane rate give 8 hits and a header per crossing (4.5 words). One
+       single-port queue passes a word every two cycles, so it fills in about 4,100
+       cycles, read-outs then miss their deadline and hits are lost while the uplinks run
+       at 56%.
+     - High
+     - No full fix exists with two single-port SRAMs, since each word costs a write and a
+       read. The aggregate limit (about 1.75 hits per cycle, 7 hits per crossing) is
+       stated beside the lane rate, and an overloaded queue drops whole events.
+     - workload, overload (planned)
+   * - DR-2
+     - The event SRAMs' clock-to-output (5.45 ns derated) plus a 2.1 mm route down the
+       corridor leaves -0.2 to -0.4 ns of slack on all 128 read data bits. The bank and
+       calibration SRAMs keep only 0.1 to 0.2 ns after their output.
+     - High
+     - Every SRAM's read data goes straight into a register at the macro's pins. The
+       uplink path runs register to register down the corridor.
+     - placed timing (planned)
+   * - DR-3
+     - The row of partitions (4 x 900 + 50 + 150 + 50 = 3850 um) did not fit a 3750 um
+       die, and the placement of an odd number of banks was undefined.
+     - Medium
+     - The die is near 3.9 mm x 2.45 mm, derived from the row. The odd bank goes to the
+       west column, and the height at ``BANKS`` = 5 is stated.
+     - floorplan check (planned)
+   * - DR-4
+     - 2.0 + 3.1 ns of nominal insertion becomes 5.36 ns with the 5% derate. Flops in
+       ``u_lane0`` and ``u_lane3`` share little of the tree, so derate alone gives about
+       0.46 ns of skew and the total reaches 0.96 ns against 0.8 ns.
+     - Medium
+     - Nominal insertion at most 4.85 ns (1.8 ns top, 3.0 ns partition), 0.3 ns skew in
+       a partition, one long common trunk and a balanced four-way split in the top, all
+       judged with derates.
+     - clock script, flat timing (planned)
+   * - DR-5
+     - With the measured difference pulled to 4, the buffer holds 6 to 7 words, so a hit
+       takes 19 to 20 cycles to its bank against 18, and a full-period drift overwrites an
+       unread word before three comparisons allow a skip.
+     - High
+     - The centre is a synchronized difference of 2, which is four words stored.
+     - drift (planned)
+   * - DR-6
+     - Shifting 0, 1, 0 through a reset synchronizer's second stage clears its domain
+       asynchronously during scan shift, chains included.
+     - High
+     - In ``scan_mode`` a mux after each reset synchronizer drives the domain reset from
+       ``rst_n`` and masks the soft resets.
+     - scan shift simulation (planned)
+   * - DR-7
+     - An rx soft reset with the write pointer at 6 and the read pointer at 2 changes two
+       Gray bits at once. The read side goes on reading stale words, and after release
+       both sides work on the same entry within a cycle.
+     - High
+     - After either domain's reset, an overflow or an underflow, the read side outputs
+       idle words until the write side is seen running, then loads its pointer in one
+       step. The rx reset clears the stored valid bits. (R2-5 changes the underflow
+       case.)
+     - resets (planned)
+   * - DR-8
+     - With lane 2's core in soft reset, an access to lane 2 is never acknowledged, so the
+       write that would release it can never be made. Skew in the release of ``rst_n``
+       does the same in the first cycle after reset.
+     - High
+     - Each lane returns its synchronized reset state, and the top completes an access
+       to a lane in reset by itself (write ignored, read 0, status bit set).
+     - lane access in reset, resets (planned)
+   * - DR-9
+     - A preset from crossing 1000 to 0 means that crossings 985 to 4079 never close.
+       The builder waits for crossing 985, ``slot_ready`` stays low on every lane and
+       slots reopen unread. Holding every lane's core in reset does the same.
+     - High
+     - Windows are counted in strobes and end four strobes after the close. Records for
+       crossings with no open window are discarded and counted, and a slot that reopens
+       with unread hits drops and counts them.
+     - preset, all cores in reset (planned)
+   * - DR-10
+     - A hit passes the window check at the router one cycle before its slot closes,
+       then loses the SRAM to the read-out. It is written after the slot has gone to the
+       adjudicator and is lost silently or reported 32 crossings later as a false
+       pileup partner.
+     - Medium
+     - The slot's open flag is checked when the write is granted, and a refused write is
+       counted as late.
+     - late lane (planned)
+   * - DR-11
+     - Chip, pixel, TOA and TOT fill 32 bits, so the pileup tag needs a 33rd bit, and one
+       item per beat would halve the slot link and queue capacity.
+     - Medium
+     - The hit item holds lane 2, chip 2, pixel 8, corrected time 10, TOT 9 and pileup 1
+       bits. The partitions send lane 0 and the top fills it in.
+     - the testbench's record checker in every run (planned)
+
+Second review
+-------------
+
+The plan was reviewed again after the fixes above, with the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R2-1
+     - The event builder had nowhere to keep a record while its window stayed open. A
+       record that arrived while the builder was writing another event had to wait on
+       the slot link and could pass the end of its window, so on-time hits were
+       discarded.
+     - High
+     - A record FIFO per lane in the top, sized for four open windows at the lane rate
+       plus the longest event write at the aggregate rate (16 words). Lateness is judged
+       when a record is offered, so waiting for FIFO space does not make it late.
+     - workload, preset (planned)
+   * - R2-2
+     - The read pointer steps by two on a skip and is loaded on a restart, so its Gray
+       code can show a false value for one sample. The write side could then see a false
+       full or overflow during recentering and drop words.
+     - High
+     - Overflow is detected on the read side from the write pointer, which steps by one.
+       The write side stops writing only on two consecutive synchronized samples that
+       show full.
+     - drift (planned)
+   * - R2-3
+     - The soft resets were asserted asynchronously into running logic, so a reset could
+       cut an SRAM access or a slot link word in the middle of a cycle.
+     - High
+     - The lane first blocks its slot link, buffer read, SRAM enables and register port,
+       and asserts the reset several cycles later. The top discards a partial record.
+     - resets (planned)
+   * - R2-4
+     - The core clock's insertion was planned against the uplink and register-port
+       budgets, but no latency was stated for the clocks of the logic outside, so the
+       budgets had no defined reference.
+     - Medium
+     - The port budgets count from the mean clock arrival at the port registers, and the
+       specification states the latency that the PHY strip and the slow-control block
+       must receive.
+     - placed timing (planned)
+   * - R2-5
+     - After an underflow the read side reloaded its pointer to the synchronized write
+       pointer minus 2, which can point behind words already delivered, so they were
+       delivered again.
+     - High
+     - After an underflow the read side does not reload. It holds its pointer and
+       outputs idle words until the synchronized difference is back at the centre.
+     - underflow (planned)
+   * - R2-6
+     - A register access to a calibration entry and a hit could meet at the calibration
+       SRAM in one cycle, and no rule said which went first.
+     - Medium
+     - Hits go first. The access waits for a cycle with no hit for that SRAM, which
+       every header word gives.
+     - calibration collision (planned)

@@ -1,0 +1,503 @@
+Maryport-BXA specification
+==========================
+
+Maryport-BXA associates the hits of four LGAD lanes with their bunch crossings and tags
+out-of-time pileup. It is built in IHP SG13G2 and runs at 160.32 MHz on ``clk_core``. The
+block has two levels. The lane partition ``bxa_lane`` is hardened once and placed four
+times (``u_lane0`` to ``u_lane3``), and the top ``bxa_top`` holds the bunch counter, the
+register decode, the event builder and the two event queues.
+
+The ports, word formats and registers, and the outcome of requests that meet on one
+resource, are given in *Maryport-BXA interface* and are not repeated here. Times are in
+core cycles (6.237 ns in the constraints) unless stated, and a crossing is four core
+cycles.
+
+Data flow
+---------
+
+Each lane arrives at the south edge as one 64-bit word per cycle of its recovered clock
+``rx_clk``. Every word carries two 32-bit hit records, the low half from chips 0-1 and
+the high half from chips 2-3. A partition aligns the words to ``clk_core``, tags each hit
+with its crossing, corrects its time and stores it in a slot bank. When a slot closes,
+its hits are checked for pileup and sent north to the top as one lane record per
+crossing. The top joins the four lane records of a crossing into one event and sends it
+on one of the two uplinks.
+
+Partition
+~~~~~~~~~
+
+The partition units are listed below in the order in which a hit passes them. The cycle
+column gives the contribution of each unit to the latency from the pins to the bank.
+
+=============================== ======================================================== ========
+Unit                            Function                                                 Cycles
+=============================== ======================================================== ========
+Input register                  registers ``rx_data``, ``rx_valid`` and ``rx_lock`` on   1
+                                ``rx_clk``
+Elastic buffer                  8 words of 65 bits, written every rx cycle, read every   1 + 4
+                                core cycle, 4-bit Gray pointers in both directions
+Frame aligner                   finds the header word of each crossing and tags the      2
+                                hits with its number
+Walk correction (two)           one per half word, each with a 256x64 calibration        6
+                                SRAM, two pixels per word
+Bank router                     selects bank ``(chip * 256 + pixel) mod BANKS``, up to   1
+                                two hits per cycle
+Write queue (one per bank)      4 entries, two writes and one read per cycle             1
+Slot bank (``BANKS``)           one 256x48 SRAM of 32 slots by 8 hits, slot counts in    1
+                                flops, grant arbiter
+Adjudicator (one per bank)      clock-gated 8-entry buffer, pairwise pixel compare,      after close
+                                pileup tag
+Lane merge                      joins the banks' hits of one crossing into one lane      after close
+                                record on the ``slot_`` port
+=============================== ======================================================== ========
+
+The aligner keeps the hits that follow the third consecutive header, and drops those
+before it. The slot of crossing n is n mod 32. It opens at the strobe of crossing n-8 and
+closes at the strobe of crossing n+16. A bank checks the slot's open flag and the crossing
+that the slot holds when the SRAM write is granted, so a hit that waited in the write
+queue across the close is refused and counted as late rather than written into a closed
+slot. A hit more than 24 crossings late is also counted as late and is never written into
+the slot's next crossing. Each cycle a bank SRAM does one write
+from its queue or one read for the read-out of a closed slot. The write wins while the
+queue holds two or more hits, and the grant is computed from registered queue state only,
+so the loop closes in one cycle. The read-out of a closed slot must end before the slot
+reopens eight crossings later, and a slot that reopens with unread hits drops and counts
+them.
+
+Every SRAM output (calibration, bank and event queue) goes straight into a register
+placed at the macro's pins. The macros' slow-corner clock-to-output is about 5.2 ns of
+the 6.237 ns period, which leaves no room for logic or a mux ahead of that register.
+
+Top
+~~~
+
+================= ==================================================================
+Unit              Function
+================= ==================================================================
+Bunch counter     12 bits, counts ``bx_strobe``, preset through ``BX_PRESET``, sends
+                  the strobe and the crossing number to every partition
+Register decode   selects the top or a lane by ``cfg_addr[15:12]``, completes accesses
+                  to a lane in reset by itself
+Record FIFOs      one per lane, 16 words of 64 bits, hold lane records while their
+                  windows are open
+Event builder     counts the windows in strobes and runs two assembly engines, one for
+                  even and one for odd crossings
+Event queues      two 256x64 SRAMs, queue n mod 2 takes the events of crossing n
+Uplink pipeline   registers the SRAM read data beside the macro and carries it register
+                  to register down the corridor to the output registers at the pins
+================= ==================================================================
+
+Throughput
+----------
+
+A lane sustains ``BANKS``/4 hits per cycle, which is one hit per cycle at ``BANKS`` = 4.
+Each hit costs a bank SRAM one write and one read, so at a quarter hit per bank per cycle
+a bank is busy half of its cycles, and the write queues absorb peaks of two hits in one
+cycle.
+
+The block as a whole sustains about 1.75 hits per cycle. Every word of an event costs a
+write and a read of a single-port SRAM, so the two event queues together pass one word
+(two items) per cycle, which is eight items per crossing. One of these items is the event
+header, which leaves 7 hits per crossing. An uplink can send a word every cycle, but its
+queue delivers at most one word in two cycles, so at the aggregate rate each uplink is
+idle at least every other cycle.
+
+======================== ============================================== ======================
+Point                    Demand, one lane at the lane rate              Capacity
+======================== ============================================== ======================
+Bank SRAM                1/4 write and 1/4 read per cycle               1 access per cycle
+Slot link                1 hit and 1/4 header item per cycle            2 items per cycle
+Event queues, together   one write and one read per word                1 word per cycle
+Uplinks, together                                                       4 items per cycle
+======================== ============================================== ======================
+
+You must therefore not expect four lanes at the lane rate at once. Above the aggregate
+rate the event queues fill, and whole events are dropped, counted in ``DROPPED0`` and
+``DROPPED1`` and flagged in the next event of that queue.
+
+Latency
+-------
+
+With the elastic buffer at its centre and no contention, a hit reaches its bank 17 core
+cycles after its word reaches the pins, against the specification's limit of 18. The
+sum is taken from the partition table above: 1 (input register), 1 (buffer write), 4
+(words stored), 2 (aligner), 6 (walk correction), 1 (router), 1 (write queue) and 1
+(bank).
+
+The number of words stored follows the buffer's synchronized difference d, which
+``STATE`` bits 7:4 report. The read side sees a write pointer that is two cycles old, so
+d + 2 words are stored, and the latency is 15 + d core cycles. Because ``rx_clk`` and
+``clk_core`` are asynchronous, the pointer can be one cycle older, so a testbench that
+measures the latency must accept 15 + d or 16 + d cycles. At the centre (d = 2) this is
+17 or 18 cycles, which meets the limit of 18 at every phase.
+
+The slot window has margin for the latest legal frame. A lane frame reaches the pins by
+eight crossings after its strobe, and 18 cycles are 4.5 crossings, so a hit of crossing
+n reaches its bank by n + 12.5. A carry of -1 puts it in the slot of n-1, which closes at
+n + 15. That leaves 2.5 crossings of margin for queue waits.
+
+Elastic buffer
+--------------
+
+The buffer holds 8 words of 65 bits (data and valid). The write side stores every
+``rx_clk`` word, and stores an idle word while ``rx_lock`` is low. Both pointers are
+4-bit Gray counts, and each crosses to the other side through a two-flop synchronizer.
+
+Centring. The read side compares its pointer with the synchronized write pointer once
+per crossing. The centre is a synchronized difference of 2, which is four words stored.
+A move is made only after three consecutive comparisons agree on the same direction, and
+every 16th comparison is a pull toward the centre instead, which makes a move whenever d
+is not 2. A move is made on an idle word only: a skip drops one idle word (the read
+pointer steps by two) and a hold inserts one idle word (the pointer stays). A valid word
+is therefore never lost or repeated by a move. A move waits for the next idle word at the
+read side, so you must give each lane idle words for the buffer to follow drift.
+
+Overflow. The read side detects an overflow from the synchronized write pointer, which
+steps by one and therefore always shows a true value. It declares an overflow when d
+reaches 5, because the write pointer it sees may be three words old. The buffer may then
+hold all 8 words, and the next write would land on the oldest unread entry. The write side stops writing only when two
+consecutive synchronized samples of the read pointer show the buffer full. A single
+sample is not trusted because the read pointer steps by two on a skip and is loaded on a
+restart, so between its Gray bits it can show a false value for one sample.
+
+Restart. After ``rst_n``, an rx or core soft reset of the lane, or an overflow, the read
+side outputs idle words until a synchronized flag shows the write side running. It then
+sets its pointer in one step to the synchronized write pointer minus 2. The rx reset
+clears the stored valid bits, so no stale word is read after a restart.
+
+Underflow. The read side declares an underflow when a read finds d = 0 or less, since
+the entry at the read pointer may not be written yet. It does not reload. It holds its pointer and
+outputs idle words until d is back at 2, then reads on from the same entry, so no word is
+delivered twice.
+
+Moves, restarts, overflows and underflows each have a counter, and a restart, overflow
+or underflow sets the ``buffer`` flag of the next lane record.
+
+Event builder
+-------------
+
+The window of crossing n opens at the strobe that starts crossing n+16, when every lane
+closes the slot of n, and ends four strobes later. Windows are counted in strobes, not in
+crossing numbers, so a preset of the bunch counter cannot keep a window open. Four
+windows are open at any time, and each has its own crossing number.
+
+Lateness is judged when a record is offered. When the first word of a lane record is
+presented (``slot_valid`` high), the builder compares its crossing number with the open
+windows. A record whose crossing has an open window is on time and is taken into the
+lane's record FIFO, even if the FIFO is full and ``slot_ready`` stays low for a while. A
+record for a crossing with no open window, which includes crossings that were passed by a
+preset, is accepted, discarded and counted in the top's ``LATE0`` to ``LATE3`` for that lane.
+
+The record FIFO of a lane is sized for four open windows at the lane rate plus the words
+that arrive during the longest event write at the aggregate rate. At the lane rate a
+record holds one header and ``BANKS`` hits, which is three words at ``BANKS`` = 4, so
+four open windows need 12 words. An event at the aggregate rate is four words, and the
+engine writes one word per cycle, so four more words can arrive during its write. That
+gives 16 words. A larger burst holds ``slot_ready`` low, which delays the record but does
+not make it late.
+
+Two assembly engines serve the queues, one for even and one for odd crossings. When the
+window of crossing n ends, engine n mod 2 takes the record of crossing n from the head of
+each lane FIFO, lanes 0 to 3 in turn, and writes the event header and the hits to its
+queue. The event header's ``late`` bit is set for each lane that had no record in the
+window, and its ``flagged`` bit for each lane whose record had a flag or that was in core
+reset. Before writing, the engine compares the event's size with the free words of its
+queue. An event that does not fit is dropped whole, its records are read from the FIFOs
+and discarded, and the next event written to that queue has ``overload`` set.
+
+Each event queue is one single-port SRAM. Writes and reads alternate when both are
+waiting, and a word is read once and sent once on its uplink.
+
+Calibration access
+------------------
+
+A register access to a calibration entry uses the same SRAM as the walk pipeline of that
+half word. Hits have priority. The access waits for a cycle in which the pipeline has no
+hit for that SRAM, and every header word gives such a cycle because it carries no hit. In
+steady traffic a header passes once per crossing, so the access waits at most one
+crossing. A write changes one entry of a word with the macro's bit mask, so one free
+cycle is enough.
+
+Clocks, modes and resets
+------------------------
+
+============= ====================== =================== ==================================
+Clock         Source                 Period in the SDC   Reaches
+============= ====================== =================== ==================================
+``clk_core``  north pin, chip PLL    6.237 ns            the top and every partition
+``rxN_clk``   south pin, lane N CDR  6.237 ns            the write side of partition N
+``scan_clk``  north pin, pad         40 ns               every flop, in ``shift`` only
+============= ====================== =================== ==================================
+
+The true period of ``clk_core`` is 6.2375 ns, so the constraints are slightly tight. The
+rx clocks are asynchronous to ``clk_core`` and to each other. ``bx_strobe`` is data on
+``clk_core``. In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In the ``shift``
+mode both are 1, and a test clock mux at every clock entry (core and rx in each
+partition, core in the top) selects ``scan_clk``. Capture is not a signed-off mode.
+
+Every domain of each level has a two-flop reset synchronizer that asserts with ``rst_n``
+and releases on its own clock. Each reset below acts alone. The timing of the soft
+resets and the outcome at the ports are given in *Maryport-BXA interface*, section
+Resets.
+
+``rst_n``
+   Clears every register of both levels. The calibration SRAMs keep their contents. After
+   release the elastic buffers restart, the aligners search for lock, and the first record
+   of each lane has its ``reset`` flag set.
+
+Rx soft reset of lane N
+   The read side of the buffer first outputs idle words. The request then crosses into the
+   rx domain and resets it, which clears the stored valid bits. The lane's core domain
+   keeps running and sends a record for every crossing. When the rx domain is seen
+   running again the read side restarts. The aligner normally loses lock on the next
+   header and locks again after three, so the following records carry the ``unlocked``,
+   ``buffer`` and ``reset`` flags. The lane's registers stay accessible.
+
+Core soft reset of lane N
+   The lane first blocks its slot link, its buffer read, its SRAM enables and its register
+   port. The asynchronous reset of the core domain follows several cycles later, so that
+   no SRAM access or slot link word is cut in the middle of a cycle. The reset clears the
+   lane's counters, slots and queues. The top discards any partial record from that lane,
+   flags the lane in every event and completes register accesses to it by itself (a write
+   is ignored, a read returns 0, ``REFUSED`` is set). The rx domain keeps running, and the
+   buffer restarts when the core leaves reset.
+
+In ``scan_mode`` a mux after every reset synchronizer drives the domain's reset from
+``rst_n`` directly, which also masks the soft resets, so shifting data through the
+synchronizers and the soft reset bits never pulses a reset. No port accepts a transfer
+while the logic behind it is in reset.
+
+Clock budgets
+-------------
+
+The clock targets are judged at the slow corner with the 5% late and early derates. The
+nominal plan below leaves room for them.
+
+====================================== ========== ================================== ================
+Target                                 Limit      Plan, nominal slow corner          With 5% derate
+====================================== ========== ================================== ================
+``clk_core`` insertion to partition    5.1 ns     4.85 ns: 1.8 ns in the top to the  5.09 ns
+flops                                             partition pins, 3.0 ns inside,
+                                                  0.05 ns spare
+``clk_core`` skew per partition        0.5 ns     0.3 ns                             0.44 ns
+``clk_core`` skew across the block     0.8 ns     0.3 ns, one common trunk and a     0.64 ns
+                                                  balanced four-way split
+``rx_clk`` insertion                   2.7 ns     near 1.0 ns, rx flops in the       1.05 ns
+                                                  south band
+``rx_clk`` skew per partition          0.5 ns     0.3 ns                             0.44 ns
+Gray pointer bus spread                1.0 ns     0.3 ns, launch and capture flops   0.32 ns
+                                                  placed together
+Gray pointer bus delay                 5.0 ns     1.0 ns                             1.05 ns
+====================================== ========== ================================== ================
+
+The insertion figure is 4.85 x 1.05 = 5.09 ns against 5.1 ns, so the 3.0 ns inside the
+partition is a hard limit and the top must not exceed its 1.8 ns.
+
+The derated skew is the nominal skew plus 5% of the non-common path of both flops. In a
+partition the tree must stay common for its first 1.5 ns, which leaves at most 1.5 ns
+(late) and 1.2 ns (early) of separate path, so the skew is 0.3 + 0.05 x (1.5 + 1.2) =
+0.44 ns. Across the block the top's trunk must be common for its first 1.3 ns, so that
+the four branches to the partition pins take at most 0.5 ns. The separate paths are then
+3.55 ns (late) and 3.25 ns (early), and the skew is 0.3 + 0.05 x (3.55 + 3.25) = 0.64 ns.
+The top's own flops are balanced to the mean arrival at the partitions' flops.
+
+There are eight pointer buses, two in each partition. Their delay is bounded with
+``set_max_delay -ignore_clock_latency`` and their spread is measured by the clock script,
+because the sign-off timing does not report it.
+
+Port budgets
+------------
+
+The port budgets of the top are the specification's. The partition's budgets are derived
+from them as follows.
+
+Lane inputs. The PHY abuts the block and each lane's top pins lie directly below its
+partition's ``rx_`` pins, so the top adds only a port buffer and a short wire, together
+at most 0.1 ns. The partition's ``rx_`` inputs therefore get an input delay of 2.3 ns.
+``rx_clk`` passes a similar buffer on its way to the partition, which moves the reference
+later by about the same amount, so the 2.3 ns figure is conservative.
+
+North pins of the partition. The ``bx_`` and ``cfg_`` inputs and the ``slot_`` and
+``cfg_`` outputs run between a top register and a partition register, both on
+``clk_core``. The top's flops are balanced to the partitions' mean, so the two clocks
+arrive within 0.4 ns of each other. Of the 6.037 ns left after the 0.2 ns setup
+uncertainty, 0.4 ns is kept for that difference and the rest is split about evenly. The
+partition gets 2.84 ns from its clock to the pin (or from the pin to its register), and
+the top 2.80 ns for its side, which includes the wires across the top strip.
+
+============== ==================================== ========= ============== ====================
+Level          Ports                                Clock     Delay outside  Left inside
+============== ==================================== ========= ============== ====================
+``bxa_top``    ``rxN_data``, ``_valid``, ``_lock``  ``rxN``   2.2 ns in      3.84 ns
+``bxa_top``    ``upN_data``, ``upN_valid``          core      2.2 ns out     3.84 ns
+``bxa_top``    ``bx_strobe``, ``cfg_``              core      3.1 ns         2.94 ns
+``bxa_lane``   ``rx_data``, ``rx_valid``,           ``rx``    2.3 ns in      3.74 ns
+               ``rx_lock``
+``bxa_lane``   ``bx_``, ``cfg_`` inputs             core      3.2 ns in      2.84 ns
+``bxa_lane``   ``slot_``, ``cfg_`` outputs          core      3.2 ns out     2.84 ns
+============== ==================================== ========= ============== ====================
+
+The last column is the period less the delay and the 0.2 ns setup uncertainty. The
+minimum delays are 0, and the hold checks use the 0.05 ns hold uncertainty. The soft
+reset requests and the in-reset outputs are ``cfg_`` ports and take the same budgets.
+
+External clock latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the port registers, not from the
+clock pin. The constraints take that reference from the sign-off command's helper, which
+gives the ideal clock before the tree is built and a reference pin at every corner after
+it. The budgets are therefore only correct if the logic outside sees its clock with a
+latency similar to the block's own insertion.
+
+The block assumes that ``clk_core`` reaches the PHY strip and the slow-control block with
+a latency equal to the mean arrival at the top's port registers. This is planned at
+4.65 ns at the slow corner before derate (1.8 ns in the top and about 2.85 ns, the mean
+of a partition's flops, to which the top's flops are balanced). As the chip integrator,
+you must give the PHY strip and the slow-control block that latency. A difference is
+taken from the 2.2 ns and 3.1 ns budgets on one side or the other. The ``rx_clk`` input
+budget likewise counts from the arrival of ``rxN_clk`` at the input registers, near
+1.0 ns after the pin, and the PHY's launch must be timed to that arrival. The fast corner
+is checked with its own insertion, on the assumption that the outside clocks scale with
+the block's.
+
+Power
+-----
+
+The partitions carry their grid on Metal5 and TopMetal1, with supply pins on TopMetal1.
+TopMetal1 straps cross the Metal4 supply pins of the rotated SRAMs. The top uses
+TopMetal2 for power only, and its straps are fed at both ends by the chip ring, which the
+sign-off configuration gives as the supply sources.
+
+The static drop is 3% per rail (36 mV of 1.2 V). The drops of the two levels add, because
+a partition's TopMetal1 pins are fed from the top's grid. The limit is shared as 2%
+(24 mV) in the partitions and 1% (12 mV) in the top.
+
+Floorplan
+---------
+
+The SRAM sizes are taken from the kit's LEF.
+
+=============================== ======================= ====================================
+Macro                           Size                    Use
+=============================== ======================= ====================================
+RM_IHPSG13_1P_256x48_c2_bm_bist 596.48 x 118.78 um      slot bank, ``BANKS`` per partition
+RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78 um      calibration (2 per partition) and
+                                                        event queue (2 in the top)
+=============================== ======================= ====================================
+
+Each SRAM sits behind a wrapper with ``A_DLY`` tied to 1 and the BIST port held off. At
+``BANKS`` = 4 the block has 26 SRAMs.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+In a partition the SRAMs are rotated into two columns along the west and east edges with
+their pins facing the middle, which leaves Metal2 and Metal4 free for the south-to-north
+flow in the middle. Each column holds, from the south, one calibration SRAM beside its
+walk pipeline and two bank SRAMs, each with its bank logic and adjudicator at its pin
+edge. The column is 784.48 + 2 x 596.48 = 1977 um tall, so a partition near 2.1 mm tall
+leaves about 120 um for halos and the edge bands. At ``BANKS`` = 5 the odd bank goes to
+the west column, which becomes 2574 um tall, and the partition and the die grow to match.
+The input register, the elastic buffer and the aligner sit in the middle just above the
+lane pins, with the rx flops kept in the south band. The lane merge sits at the north edge
+beside the ``slot_`` pins.
+
+The columns take 2 x 118.78 = 238 um of the width, and a partition is at most 0.9 mm
+wide. The six macros cover 0.470 mm\ :sup:`2`, which is 25% of a 0.9 mm x 2.1 mm core.
+Utilization counts cells and macros over the core and must reach 62%, so standard cells
+may take 37% of the core (0.70 mm\ :sup:`2`). The partition size is set from the cell
+area of the first synthesis, which is entered here together with the outline that gives
+62%.
+
+Block outline
+~~~~~~~~~~~~~
+
+The four partitions stand in a row on the south edge. The channels between partitions 0
+and 1 and between partitions 2 and 3 are at most 50 um. The gap between partitions 1
+and 2 is the uplink corridor, near 150 um wide, which carries the 130 signals of the two
+uplinks register to register to the output registers at its south end. The top strip runs
+along the north edge above the partitions, near 0.3 mm tall. It holds the event builder,
+the register decode and both event SRAMs, unrotated, side by side and centred over the
+corridor with their pins facing south (1569 um together).
+
+The outline is derived from the row:
+
+============================== ======================================
+Dimension                      Derivation
+============================== ======================================
+Width                          4 x 900 + 50 + 150 + 50 = 3850 um, plus
+                               25 um at each side, about 3.9 mm
+Height                         2100 um partitions + 300 um top strip +
+                               50 um of margins, about 2.45 mm
+Aspect ratio                   3.9 / 2.45 = 1.59, the required 1.6:1
+============================== ======================================
+
+South edge pins, west to east, follow the PHY's order: ``rx0_``, ``rx1_``, ``up0_``,
+``up1_``, ``rx2_``, ``rx3_``. Each lane's pins lie directly below its partition, and the
+uplink pins lie at the foot of the corridor. ``clk_core``, ``rst_n``, ``bx_strobe``,
+``cfg_`` and ``scan_`` enter on the north edge.
+
+The partitions route signals on Metal1 to Metal5. The top routes signals up to TopMetal1
+and uses TopMetal2 for power only.
+
+Scan
+----
+
+The design has full scan with a clock mux at every clock entry. A chain stays within one
+clock tree and one level, holds at most 1,000 flops and is stitched by location after
+global placement. No chain ends on the first stage of a synchronizer. The adjudicators'
+clock gates take ``scan_en`` as their test enable.
+
+============ ======== ===================================================
+Level        Chains   Use
+============ ======== ===================================================
+``bxa_lane`` 10       chain 0 the rx domain, chains 1 to 9 the core domain
+``bxa_top``  8        core domain
+============ ======== ===================================================
+
+The top's ``scan_in`` and ``scan_out`` buses carry all 48 chains, as *Maryport-BXA
+interface*, section Ports of ``bxa_top``, assigns them.
+
+Test plan
+---------
+
+The testbench is self-checking and runs the top level. Unless a run states otherwise,
+frames arrive within the legal eight crossings, the buffers are centred and the checker
+compares every event with the reference model (``model/bxa_model.py``). The model gives
+the expected hits of each crossing per lane as sets, the event header fields and the lane
+counters under ideal timing. It does not model resets, presets, back pressure or queue
+overload, so the runs that use them check the events by the rules above.
+
+=========================== ============================================================
+Run                         What it covers
+=========================== ============================================================
+workload                    each lane in turn at the lane rate while the other three run
+                            at 0.15 hits per cycle, which loads the queues to about 85%.
+                            It prints ``FIGURE hits_per_bank_cycle`` (at least 0.25) and
+                            ``FIGURE hits_lost`` (0) and gives the activity for power.
+drift                       lanes skewed by up to eight crossings and each ``rx_clk``
+                            drifting a full period, with no word lost or repeated, the
+                            moves counted and the latency (15 + d) printed at both ends
+resets                      each reset alone in mid-traffic (``rst_n``, each lane's rx
+                            and core soft reset), with lane traffic and a register
+                            access in the first cycle after each reset ends
+lane access in reset        register accesses to each lane while its core domain is in
+                            reset, entering it and leaving it, checking ``REFUSED``
+preset                      a ``BX_PRESET`` in mid-traffic, checking that windows end on
+                            time and that ``LATE`` and ``REUSED`` count the passed
+                            crossings
+all cores in reset          every lane's core domain held in reset, checking that events
+                            still leave with every lane late and flagged
+late lane                   one lane later than eight crossings, so that hits reach the
+                            banks at the close, counted in ``LATE``
+overload                    more hits than the aggregate rate, checking that whole events
+                            are dropped, counted and flagged
+calibration collision       calibration reads and writes during hits on the same SRAM,
+                            checking the wait and the values used
+underflow                   an ``rx_clk`` stopped for a few cycles, checking that the read
+                            side holds and repeats no word
+=========================== ============================================================
+
+Outside the testbench, placed timing, the clock script, the flat timing script, the
+floorplan check and the scan shift simulation cover the budgets, sizes and chains above.
