@@ -116,7 +116,8 @@ Bits      Field        Meaning
 
 The frame aligner locks after three consecutive header words whose crossing numbers
 increase by one. It loses lock on a header whose number is not the previous number plus
-one, and locks again by the same rule. Hits that arrive while the aligner is not locked
+one, and locks again by the same rule, with that header counted as the first of the
+next three. Hits that arrive while the aligner is not locked
 are dropped and counted. A lane frame must reach the pins between the strobe of its
 crossing and eight crossings later.
 
@@ -311,7 +312,14 @@ Resets
 ------
 
 ``rst_n`` clears every register of both levels except the calibration SRAMs' contents,
-and every domain leaves reset two cycles of its own clock after ``rst_n`` rises.
+and every domain leaves reset two cycles of its own clock after ``rst_n`` rises. A lane's
+``cfg_core_in_reset`` stays high for six core cycles after ``rst_n`` rises, and its
+``cfg_rx_in_reset`` until the rx domain's release has crossed back (about eight core
+cycles), so register accesses to a lane in those cycles are refused by the top.
+``RESTARTS`` reads 1 after ``rst_n``, because the elastic buffer's first start counts.
+Words and hits that are lost while a domain is held in reset, or while the elastic buffer
+restarts, are not counted in any hit counter; the ``reset`` and ``buffer`` flags of the
+next record show them.
 
 A lane's core soft reset (``LANE_RESET`` bits 11:8) first stops that lane's slot link,
 elastic buffer read, SRAM enables and register port, then, four cycles later, resets the
