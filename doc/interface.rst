@@ -25,8 +25,10 @@ Port                     Dir   Width  Function
 ``rxN_data``             in    64     lane word, two 32-bit hit records, on ``rxN_clk``
 ``rxN_valid``            in    1      lane word present, on ``rxN_clk``
 ``rxN_lock``             in    1      lane CDR locked, on ``rxN_clk``
-``up0_data``, ``up1_data`` out 64     event queue words, on ``clk_core``
-``up0_valid``, ``up1_valid`` out 1    event queue word present
+``up0_data``             out   64     event queue 0 words, on ``clk_core``
+``up0_valid``            out   1      event queue 0 word present
+``up1_data``             out   64     event queue 1 words, on ``clk_core``
+``up1_valid``            out   1      event queue 1 word present
 ``scan_clk``             in    1      scan shift clock, 25 MHz, ``shift`` mode only
 ``scan_mode``            in    1      selects ``scan_clk`` and the scan reset path; 0 in ``func``
 ``scan_en``              in    1      scan shift enable; 0 in ``func``
@@ -244,7 +246,7 @@ Address   Name           Acc  Content
 0x0001    LANE_RESET     RW   bits 3:0 rx soft reset of lanes 0 to 3; bits 11:8 core soft reset; reset 0
 0x0002    STATUS         RO   bits 3:0 lane rx domain in reset; bits 11:8 lane core domain in reset
 0x0003    BX_PRESET      RW   write: the next strobe starts crossing ``wdata[11:0]``; read: last crossing started
-0x0004    REFUSED        RW   bit 0 set when an access to a lane in reset was refused; bits 19:16 lane; write 1 to bit 0 clears
+0x0004    REFUSED        RW   bit 0 set when an access to a lane in reset was refused; bit 16+N set for lane N; writing 1 to bit 0 clears all
 0x0008    EVENTS0        RC   events written to queue 0
 0x0009    EVENTS1        RC   events written to queue 1
 0x000A    DROPPED0       RC   events dropped whole in queue 0

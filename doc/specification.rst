@@ -78,7 +78,7 @@ Bunch counter     12 bits, counts ``bx_strobe``, preset through ``BX_PRESET``, s
                   the strobe and the crossing number to every partition
 Register decode   selects the top or a lane by ``cfg_addr[15:12]``, completes accesses
                   to a lane in reset by itself
-Record FIFOs      one per lane, 16 words of 64 bits, hold lane records while their
+Record FIFOs      one per lane, 17 words of 64 bits, hold lane records while their
                   windows are open
 Event builder     counts the windows in strobes and runs two assembly engines, one for
                   even and one for odd crossings
@@ -188,25 +188,37 @@ lane's record FIFO, even if the FIFO is full and ``slot_ready`` stays low for a 
 record for a crossing with no open window, which includes crossings that were passed by a
 preset, is accepted, discarded and counted in the top's ``LATE0`` to ``LATE3`` for that lane.
 
-The record FIFO of a lane is sized for four open windows at the lane rate plus the words
-that arrive during the longest event write at the aggregate rate. At the lane rate a
-record holds one header and ``BANKS`` hits, which is three words at ``BANKS`` = 4, so
-four open windows need 12 words. An event at the aggregate rate is four words, and the
-engine writes one word per cycle, so four more words can arrive during its write. That
-gives 16 words. A larger burst holds ``slot_ready`` low, which delays the record but does
-not make it late.
+The record FIFO of a lane holds 17 words, which is one record of the largest size (a
+header and ``8 * BANKS`` hits, ``1 + 4 * BANKS`` words at ``BANKS`` = 4). A record is passed
+to the builder only once it is complete, so a partial record from a lane that enters core
+reset is discarded by rewinding the write pointer. At the lane rate a record is three
+words, so the same 17 words hold the records of the four open windows (12 words) with
+five words to spare for the words that arrive while an event is written. A larger burst
+holds ``slot_ready`` low, which delays the record but does not make it late. The four
+FIFOs take about 4,900 flops, which is most of the top's area.
 
-Two assembly engines serve the queues, one for even and one for odd crossings. When the
-window of crossing n ends, engine n mod 2 takes the record of crossing n from the head of
-each lane FIFO, lanes 0 to 3 in turn, and writes the event header and the hits to its
-queue. The event header's ``late`` bit is set for each lane that had no record in the
-window, and its ``flagged`` bit for each lane whose record had a flag or that was in core
-reset. Before writing, the engine compares the event's size with the free words of its
-queue. An event that does not fit is dropped whole, its records are read from the FIFOs
-and discarded, and the next event written to that queue has ``overload`` set.
+Two assembly engines serve the queues, one for even and one for odd crossings. Engine
+n mod 2 starts on crossing n when its window opens and takes the record of crossing n from
+the head of each lane FIFO, lanes 0 to 3 in turn, as the records arrive. A "younger
+engine" flag keeps the lane order between the two engines: the engine on the later
+crossing waits until the other has left a lane. Each engine reads one FIFO word per
+cycle. The event is written speculatively. The first word, which holds the event header
+and the first hit, is reserved at the commit pointer and written last, when the window
+has ended and every on-time record has been taken, and the event is then committed. A
+word that finds the queue full drops the whole event, the remaining words of its records
+are read from the FIFOs and discarded, and the next event written to that queue has
+``overload`` set. The event header's ``late`` bit is set for each lane that had no
+on-time record, and its ``flagged`` bit for each lane whose record had a flag set or that
+was in core reset at any time from the window's opening until the event was written.
 
-Each event queue is one single-port SRAM. Writes and reads alternate when both are
-waiting, and a word is read once and sent once on its uplink.
+The builder keeps a table of eight windows. A window that opens while the table is full
+is counted as a dropped event and its records are discarded as late. This happens only
+far above the rated load.
+
+Each event queue is one single-port SRAM. A write has priority over a read, and a read
+is made in every cycle without a write, so an overload fills the queue and drops whole
+events instead of stalling the engines. Every word is written once, read once and sent
+once on its uplink, and only committed words are read.
 
 Calibration access
 ------------------
