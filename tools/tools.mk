@@ -1,0 +1,13 @@
+# Tool commands
+
+THREADS ?= 8
+
+# Synthesis, by the script beside this file
+SYNTH = gatesyn tools/synth.tcl
+
+# Place and route, on OpenROAD Tcl scripts
+PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
+
+# Simulation and equivalence
+SIM = poppy sim
+EQUIV = eqcheck
