@@ -1,0 +1,98 @@
+# Maryport-BXA build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all ci FORCE bxa_lane early early-bxa_lane early-bxa_top check-floorplan
+
+B := build
+LEVELS := bxa_lane bxa_top
+
+# Sources of each level, from its design file
+bxa_lane_RTL := $(shell tclsh flow/common/design_files.tcl designs/bxa_lane.json)
+bxa_top_RTL := $(shell tclsh flow/common/design_files.tcl design.json)
+
+# Stages in order. Clock tree, routing and GDS will follow detail_place.
+PNR_STAGES := floorplan scan_swap global_place scan_stitch detail_place place_timing
+
+input_floorplan := synth/netlist.v
+input_scan_swap := floorplan/floorplan.def
+input_global_place := scan_swap/scan_swap.def
+input_scan_stitch := global_place/global_place.def
+input_detail_place := scan_stitch/scan_stitch.def
+input_place_timing := detail_place/detail_place.def
+
+output_place_timing := timing.rpt
+
+# A level's own script for a stage comes before the shared one
+script = $(firstword $(wildcard flow/$(1)/$(2).tcl flow/common/$(2).tcl))
+extra_floorplan = flow/$(1)/pdn.tcl
+stage_output = $(B)/$(1)/$(2)/$(or $(output_$(2)),$(2).def)
+
+all: bxa_lane
+
+bxa_lane: $(call stage_output,bxa_lane,place_timing)
+
+# Synthesis
+define synth_rules
+$(B)/$(1)/synth.sum: FORCE
+	@tclsh flow/common/stamp.tcl $$@ $$($(1)_RTL) constraints/$(1).func.sdc tools/synth.tcl \
+	  tools/tools.mk flow/common/cells.tcl
+
+$(B)/$(1)/synth/netlist.v: $(B)/$(1)/synth.sum
+	@mkdir -p $$(@D)
+	$$(SYNTH) $(1) $$(@D) $$(THREADS) $$($(1)_RTL) 2>&1 | tee $$(@D)/synth.log
+
+synth-$(1): $(B)/$(1)/synth/netlist.v
+.PHONY: synth-$(1)
+endef
+
+# Layout stages, each from the one before
+define pnr_rules
+$(B)/$(1)/$(2).sum: $(B)/$(1)/$(input_$(2)) FORCE
+	@tclsh flow/common/stamp.tcl $$@ $(B)/$(1)/$(input_$(2)) $(call script,$(1),$(2)) \
+	  $(call extra_$(2),$(1)) flow/$(1)/setup.tcl flow/common/open.tcl flow/common/cells.tcl \
+	  $(wildcard constraints/$(1).*.sdc) tools/tools.mk
+
+$(call stage_output,$(1),$(2)): $(B)/$(1)/$(2).sum
+	@mkdir -p $$(@D)
+	LEVEL=$(1) STAGE=$(2) STAGE_INPUT=$(B)/$(1)/$(input_$(2)) STAGE_DIR=$$(@D) \
+	  $$(PNR) $(call script,$(1),$(2)) 2>&1 | tee $$(@D)/$(2).log
+
+$(2)-$(1): $(call stage_output,$(1),$(2))
+.PHONY: $(2)-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_rules,$(level),$(stage)))))
+
+# Floorplan and scan targets of each placed level
+check-floorplan: check-floorplan-bxa_lane check-floorplan-bxa_top
+
+check-floorplan-%: $(B)/%/detail_place/detail_place.def
+	LEVEL=$* STAGE_INPUT=$< $(PNR) flow/check_floorplan.tcl
+
+# Constraints and taps of each level, on its placed DEF or else its netlist
+early: early-bxa_lane early-bxa_top
+
+early-bxa_lane: $(call stage_output,bxa_lane,detail_place)
+	signoff run signoff/bxa_lane.toml --early $<
+
+early-bxa_top: $(B)/bxa_top/synth/netlist.v
+	signoff run signoff/bxa_top.toml --early $<
+
+# Continuous integration: lock, design and bench, then both levels as far as the flow goes,
+# with their early sign-off and floorplan checks
+ci:
+	signoff run signoff/bxa_top.toml --only lock,design,bench
+	$(MAKE) bxa_lane bxa_top
+	$(MAKE) early check-floorplan
+
+# Remove a level's stage outputs and stamps
+clean-%:
+	rm -rf $(B)/$*/synth $(B)/$*/*.sum $(addprefix $(B)/$*/,$(PNR_STAGES))
+
+# Top-level rules: the lane's views for the top
+-include flow/bxa_top/top.mk

@@ -1,0 +1,30 @@
+# Lane partition settings
+
+set design bxa_lane
+set sdc_file constraints/bxa_lane.func.sdc
+
+# Floorplan
+set target_utilization 0.62
+set target_width 900.0
+set core_margin_x 7.68
+set core_margin_y 7.56
+set placement_growth 0.07
+set macro_halo 20.0
+set macro_pin_halo 5.0
+set macro_gap 20.16
+
+# Routing
+set signal_layers Metal1-Metal5
+set top_signal_layer Metal5
+
+# Pins by edge, as name patterns
+set south_pins {rx_*}
+set north_pins {clk_core rst_n bx_* cfg_* slot_* scan_*}
+
+# Placement
+set place_density 0.70
+
+# Scan: chain 0 takes the rx domain and chains 1 to 9 the core domain
+set scan_clocks {rx_clk 1 clk_core 9}
+set scan_chain_limit 1000
+set scan_sync_first_stage {*.stage1*}

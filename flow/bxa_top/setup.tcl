@@ -1,0 +1,60 @@
+# Top level settings
+
+set design bxa_top
+set sdc_file constraints/bxa_top.func.sdc
+
+# Partition
+set partition_master bxa_lane
+set partition_views build/bxa_lane/abstract
+
+# Floorplan
+set lane_channel 50.0
+set corridor_width 150.0
+set strip_height 300.0
+set strip_utilization 0.55
+set core_margin_x 7.68
+set core_margin_y 7.56
+set partition_halo 10.0
+set macro_halo 20.0
+set sram_gap 20.16
+set event_sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Uplink registers by stage, from the pins north: the output stage at the south end of the
+# corridor, then the two corridor stages spaced evenly up to the strip
+set uplink_stages {
+  {*u_uplink.up_data* *u_uplink.up_valid*}
+  {{*u_uplink.corridor_data\[1\]*} {*u_uplink.corridor_valid\[1\]*}}
+  {{*u_uplink.corridor_data\[0\]*} {*u_uplink.corridor_valid\[0\]*}}
+}
+
+# Routing
+set signal_layers Metal1-TopMetal1
+set top_signal_layer TopMetal1
+
+# Pins by edge, as name patterns, west to east
+set south_lane_pins {rx0_* rx1_* rx2_* rx3_*}
+set north_pins {clk_core rst_n bx_strobe cfg_* scan_clk scan_mode scan_en scan_in* scan_out*}
+
+# Placement
+set place_density 0.60
+
+# Scan: the top's eight chains are scan_in[47:40] and scan_out[47:40]
+set scan_clocks {clk_core 8}
+set scan_first_chain 40
+set scan_chain_limit 1000
+set scan_sync_first_stage {*.stage1*}
+
+# Read the partition's views ahead of flow/common/open.tcl. The partition's LEF must follow
+# the technology, so the technology is read here first. open.tcl then reads it again as a
+# library, which only warns about duplicate via rules.
+if {![ord::db_has_tech]} {
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+}
+foreach view [list $partition_views/$partition_master.lef \
+    $partition_views/${partition_master}_slow.lib] {
+  if {![file exists $view]} {
+    error "setup: partition view $view is missing, build it with make abstract-bxa_lane"
+  }
+}
+read_lef $partition_views/$partition_master.lef
+read_liberty $partition_views/${partition_master}_slow.lib

@@ -1,0 +1,29 @@
+# Detailed placement
+
+source flow/$::env(LEVEL)/setup.tcl
+source flow/common/open.tcl
+
+# Buffer long and heavy nets, scan_en among them, before the cells are legalized
+estimate_parasitics -placement
+repair_design
+
+# Repair setup on the placed wires, ahead of the clock tree
+repair_timing -setup
+
+# Repair the shift mode on the same placement. Its constraints, read over the functional
+# ones, switch every test mux to scan_clk and bound rst_n through the reset bypass muxes to
+# every flop, a fan-out tree that the functional mode never times. Only buffers are added
+# here, because resizing for the slow shift clock would undo the functional repair.
+read_sdc [string map {.func. .shift.} $sdc_file]
+estimate_parasitics -placement
+repair_timing -setup -sequence buffer
+
+# Legalize
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+write_def $stage_dir/detail_place.def
+puts "detail_place: wrote $stage_dir/detail_place.def"

@@ -1,0 +1,10 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+001,2026-12-22,bxa_lane,detail_place,-1.019,-187.686,-0.422,0.0984,,1302948
+002,2026-12-22,bxa_lane,detail_place,-1.206,-607.309,-0.502,0.0990,,1407762
+003,2026-12-22,bxa_lane,detail_place,-0.383,-24.590,-0.468,0.0990,,1403415
+004,2026-12-22,bxa_lane,detail_place,-0.117,-2.162,-0.413,0.0990,,1397346
+005,2026-12-22,bxa_top,detail_place,-11.385,-988.558,-0.591,0.0986,,856831
+006,2026-12-22,bxa_top,detail_place,0.167,0.000,-0.437,0.0992,,905304
+007,2026-12-22,bxa_lane,detail_place,-0.144,-8.001,-0.441,,,
+008,2026-12-22,bxa_lane,detail_place,0.057,0.000,-0.453,0.0992,,1403368
+009,2026-12-22,bxa_lane,detail_place,0.058,0.000,-0.450,0.0991,,917580

@@ -1,0 +1,88 @@
+include = "signoff/bxa_lane.limits.toml"
+design = "designs/bxa_lane.json"
+
+[files]
+synth = "build/bxa_lane/synth/netlist.v"
+def = "build/bxa_lane/final/final.def"
+gds = "build/bxa_lane/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bxa_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bxa_lane.shift.sdc"]
+
+# Port budgets, derived from the top's in the functional SDC
+[[timing.port]]
+name = ["rx_data*", "rx_valid", "rx_lock"]
+modes = ["func"]
+input_ns = [0.0, 2.35]
+
+[[timing.port]]
+name = ["bx_*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "cfg_rx_reset", "cfg_core_reset", "slot_ready", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata*", "cfg_rx_in_reset", "cfg_core_in_reset", "slot_valid", "slot_data*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# The SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, which no load can meet
+[[timing.macro_pin]]
+name = ["*u_sram.u_macro/A_DOUT*", "*u_calibration.u_macro/A_DOUT*"]
+reason = "the kit's SRAM Liberty states max_capacitance 6.4e-14 in pF on A_DOUT, a unit slip; the read registers sit at the pins instead"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Crossings between rx_clk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_elastic_buffer.u_write.write_pointer_gray*", "*u_elastic_buffer.u_read.read_pointer_gray*"]
+reason = "Gray-coded elastic buffer pointers, one bit change per word, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_elastic_buffer.u_write.write_running*"]
+reason = "the write side's running flag, a level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_clocking.rx_reset_request*", "*u_clocking.rx_ready*"]
+reason = "rx soft reset request and the rx domain's ready state, levels held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_elastic_buffer.u_write.entry_data*", "*u_elastic_buffer.u_write.entry_valid*"]
+reason = "elastic buffer words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous reset pin, released through a two-flop reset synchronizer in each domain"
