@@ -5,7 +5,7 @@ package bxa_pkg;
   localparam logic [14:0] HEADER_MARKER = 15'h5C3A;
 
   // Slot banks per lane partition, the default of bxa_lane's BANKS
-  localparam int LANE_BANKS = 4;
+  localparam int LANE_BANKS = 2;
 
   // Block identification
   localparam logic [27:0] BLOCK_CODE = 28'hB7A0_010;
