@@ -8,4 +8,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 007,2026-12-22,bxa_lane,detail_place,-0.144,-8.001,-0.441,,,
 008,2026-12-22,bxa_lane,detail_place,0.057,0.000,-0.453,0.0992,,1403368
 009,2026-12-22,bxa_lane,detail_place,0.058,0.000,-0.450,0.0991,,917580
-007,2026-12-22,bxa_lane,synth,,,,,,807511
+010,2026-12-22,bxa_lane,synth,,,,,,807511

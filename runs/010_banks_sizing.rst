@@ -1,4 +1,4 @@
-007 Sizing: BANKS from the first full-size synthesis
+010 Sizing: BANKS from the first full-size synthesis
 =================================================
 
 The lane partition was synthesized at full size once for each value of ``BANKS`` that the
