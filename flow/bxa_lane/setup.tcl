@@ -5,7 +5,9 @@ set sdc_file constraints/bxa_lane.func.sdc
 
 # Floorplan
 set target_utilization 0.62
-set target_width 900.0
+# A partition 816 um wide and about 1.89 mm tall makes the row of four, with the
+# channels, the corridor and the top strip, a 1.6:1 block outline.
+set target_width 816.0
 set core_margin_x 7.68
 set core_margin_y 7.56
 set placement_growth 0.07

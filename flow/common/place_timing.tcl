@@ -41,6 +41,18 @@ puts $channel [join $lines \n]
 close $channel
 puts [join [lrange $lines 0 12] \n]
 
+# Shift mode, with its constraints read over the functional ones
+read_sdc [string map {.func. .shift.} $sdc_file]
+set shift_summary [format "shift: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts "place_timing: $shift_summary"
+set channel [open $report a]
+puts $channel "# $shift_summary"
+close $channel
+unset_case_analysis [all_inputs]
+read_sdc $sdc_file
+
 # Full paths of the worst endpoints
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $stage_dir/paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $stage_dir/paths.rpt
