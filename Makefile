@@ -90,6 +90,18 @@ ci:
 	$(MAKE) bxa_lane bxa_top
 	$(MAKE) early check-floorplan
 
+# Layout pictures of each placed level, committed under runs/pictures
+pictures: runs/pictures/bxa_lane.png runs/pictures/bxa_top.png
+
+runs/pictures/bxa_lane.png: PICTURE_WIDTH := 300
+runs/pictures/bxa_top.png: PICTURE_LEF := $(B)/bxa_lane/abstract/bxa_lane.lef
+runs/pictures/%.png: $(B)/%/detail_place/detail_place.def flow/common/picture.py
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_LEF="$(PICTURE_LEF)" PICTURE_WIDTH=$(or $(PICTURE_WIDTH),800) \
+	  klayout -zz -r flow/common/picture.py
+
+.PHONY: pictures
+
 # Remove a level's stage outputs and stamps
 clean-%:
 	rm -rf $(B)/$*/synth $(B)/$*/*.sum $(addprefix $(B)/$*/,$(PNR_STAGES))
