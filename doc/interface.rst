@@ -157,7 +157,7 @@ Bits     Field               Meaning
 13       reset               the lane's core or rx domain was reset since the last record
 12       buffer              elastic buffer restart, overflow or underflow since the last record
 11       unlocked            frame aligner not locked at some time since the last record
-10       dropped             hits of this crossing were dropped in the lane
+10       dropped             hits were dropped in the lane since the last record
 9:0      0
 ======== =================== ===================================================
 
@@ -178,7 +178,11 @@ Within a record the hits of bank 0 come first, then bank 1 and so on, each bank'
 in the order in which they were written to the bank. A hit goes to bank
 ``(chip * 256 + pixel) mod BANKS``.
 
-Pileup tag. Where two or more hits of one slot and one bank share chip and pixel, each of
+Pileup tag. The ``dropped`` flag goes on the next record that the lane sends after the drop, whatever
+crossing the dropped hit belonged to: a hit refused at its bank or at a full write queue
+is dropped after the records before it have left. The drop counters give the exact count.
+
+Where two or more hits of one slot and one bank share chip and pixel, each of
 them but the one nearest the in-time window is tagged. The distance of a hit is 0 when
 ``win_lo <= time <= win_hi``, ``win_lo - time`` below the window and ``time - win_hi``
 above it. Of hits at equal distance the one written first is kept untagged.
@@ -324,17 +328,18 @@ restarts, are not counted in any hit counter; the ``reset`` and ``buffer`` flags
 next record show them.
 
 A lane's core soft reset (``LANE_RESET`` bits 11:8) first stops that lane's slot link,
-elastic buffer read, SRAM enables and register port, then, four cycles later, resets the
-lane's core domain. ``cfg_core_in_reset`` is high from the first of these cycles until
+elastic buffer read, SRAM enables and register port, from the cycle after
+``cfg_core_reset`` rises at the lane, then, four cycles later, resets the lane's core
+domain. ``cfg_core_in_reset`` is high from the first of these cycles until
 four cycles after the domain has left reset. While it is high the top discards a partial
 record from that lane, flags the lane in every event, and refuses register accesses to
 it. Core soft reset clears the lane's counters, slots and queues; the rx domain keeps
 running and the elastic buffer restarts when the core leaves reset.
 
 A lane's rx soft reset (``LANE_RESET`` bits 3:0) first makes the elastic buffer's read
-side output idle words, then resets the lane's rx domain once the request has crossed
-into it, which clears the stored valid bits. ``cfg_rx_in_reset`` is high from the request
-until the rx domain has left reset and its release has crossed back. The read side
+side output idle words, from the cycle after ``cfg_rx_reset`` rises at the lane, then
+resets the lane's rx domain once the request has crossed into it, which clears the stored
+valid bits. ``cfg_rx_in_reset`` is high from that cycle until the rx domain has left reset and its release has crossed back. The read side
 restarts when it sees the write side running again. Registers stay accessible.
 
 No port accepts a transfer while the logic behind it is in reset: ``slot_valid`` is low

@@ -102,11 +102,10 @@ module bxa_lane_clocking (
       core_soft_reset <= 1'b0;
     end else begin
       case (core_state)
-        // Count the request cycle as the first stop cycle
         SEQ_RUN: begin
           if (core_request) begin
             core_state <= SEQ_STOP;
-            core_count <= 3'd1;
+            core_count <= 3'd0;
           end
         end
         SEQ_STOP: begin
@@ -127,7 +126,7 @@ module bxa_lane_clocking (
         default: begin
           if (core_request) begin
             core_state <= SEQ_STOP;
-            core_count <= 3'd1;
+            core_count <= 3'd0;
           end else if (core_count == ReleaseLast) begin
             core_state <= SEQ_RUN;
           end else begin
@@ -138,7 +137,9 @@ module bxa_lane_clocking (
     end
   end
 
-  assign core_hold         = core_request | (core_state != SEQ_RUN);
+  // Drive the hold from the state register alone, so that no path runs from
+  // the request pin through the partition to its outputs.
+  assign core_hold         = core_state != SEQ_RUN;
   assign cfg_core_in_reset = core_hold;
 
   // Release the core domain through its own synchronizer
@@ -183,7 +184,7 @@ module bxa_lane_clocking (
     end
   end
 
-  assign rx_hold         = rx_request | (rx_handshake != RX_IDLE);
+  assign rx_hold         = rx_handshake != RX_IDLE;
   assign cfg_rx_in_reset = rx_hold;
 
   bxa_sync #(.WIDTH(1)) u_rx_request_sync (
