@@ -78,7 +78,8 @@
   "model": "model/bxa_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "bxa_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -50,3 +50,10 @@ set ready_stage1 [get_cells *u_clocking.u_rx_ready_sync.stage1*]
 # The rx domain's ready state back into the core domain, bounded the same way
 set_max_delay 5.0 -ignore_clock_latency -from $ready -to $ready_stage1
 set_false_path -hold -from $ready -to $ready_stage1
+
+# The rx domain's copy of the request, echoed back to close the handshake, bounded the
+# same way
+set echo [get_cells *u_clocking.u_rx_request_sync.sync_out*]
+set echo_stage1 [get_cells *u_clocking.u_rx_echo_sync.stage1*]
+set_max_delay 5.0 -ignore_clock_latency -from $echo -to $echo_stage1
+set_false_path -hold -from $echo -to $echo_stage1

@@ -15,8 +15,8 @@ module bxa_elastic_write (
   logic [3:0] read_pointer;
   logic [3:0] write_pointer;
   logic [3:0] write_pointer_next;
+  logic [3:0] read_pointer_before;
   logic       full_now;
-  logic       full_before;
   logic       write_enable;
 
   // Bring the read pointer across
@@ -30,12 +30,14 @@ module bxa_elastic_write (
   // Convert it to binary
   assign read_pointer = {read_pointer_sync[3], ^read_pointer_sync[3:2], ^read_pointer_sync[3:1], ^read_pointer_sync[3:0]};
 
-  // Stop only on two full samples in a row
-  // A skip or a restart changes several Gray bits of the read pointer at
-  // once, so one sample may be false, but never two in a row.
+  // Stop only on two equal samples in a row that show the buffer full
+  // A skip or a restart changes several Gray bits of the read pointer at once,
+  // and a sample taken between them is false for one cycle. A pointer that is
+  // sampled twice alike has settled, so the write side stops only for a read
+  // side that has really stopped, as in an underflow refill, and never for a
+  // running one whose view here is two or three cycles old.
   assign full_now     = 4'(write_pointer - read_pointer) >= 4'd8;
-  assign write_enable = ~(full_now & full_before);
-
+  assign write_enable = ~(full_now & (read_pointer_sync == read_pointer_before));
   assign write_pointer_next = write_pointer + 4'd1;
 
   // Advance the pointer and the stored valid bits
@@ -43,12 +45,12 @@ module bxa_elastic_write (
     if (!rst_n) begin
       write_pointer      <= '0;
       write_pointer_gray <= '0;
-      full_before        <= 1'b0;
+      read_pointer_before <= '0;
       write_running      <= 1'b0;
       entry_valid        <= '0;
     end else begin
       write_running <= 1'b1;
-      full_before   <= full_now;
+      read_pointer_before <= read_pointer_sync;
       if (write_enable) begin
         write_pointer                 <= write_pointer_next;
         write_pointer_gray            <= write_pointer_next ^ (write_pointer_next >> 1);

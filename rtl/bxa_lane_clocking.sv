@@ -50,6 +50,7 @@ module bxa_lane_clocking (
   handshake_state_t rx_handshake;
   logic             rx_reset_request;
   logic             rx_ready_sync;
+  logic             rx_echo_sync;
 
   sequence_state_t rx_state;
   logic [2:0]      rx_count;
@@ -155,29 +156,37 @@ module bxa_lane_clocking (
   );
 
   // Hand the rx request across and wait for the rx domain
-  // The request is held until the rx domain has dropped its ready flag, so a
-  // short request is never lost in the synchronizer.
+  // This is a four-phase handshake: a request that has been raised is held
+  // until the rx domain echoes it back, and the hold ends only once the echo
+  // has fallen and the rx domain shows ready again. A short request after
+  // rst_n can then never leave the read side running while the rx domain
+  // resets itself.
   always_ff @(posedge core_clk or negedge core_base_rst_n) begin
     if (!core_base_rst_n) begin
       rx_handshake     <= RX_HELD;
       rx_reset_request <= 1'b0;
     end else begin
       case (rx_handshake)
-        RX_IDLE: begin
-          if (rx_request) begin
-            rx_handshake     <= RX_ENTER;
-            rx_reset_request <= 1'b1;
-          end
-        end
         RX_ENTER: begin
-          if (!rx_ready_sync) begin
+          if (rx_echo_sync) begin
             rx_handshake <= RX_HELD;
           end
         end
+        RX_HELD: begin
+          if (rx_request && !rx_reset_request) begin
+            rx_handshake     <= RX_ENTER;
+            rx_reset_request <= 1'b1;
+          end else if (!rx_request) begin
+            rx_reset_request <= 1'b0;
+            if (!rx_reset_request && !rx_echo_sync && rx_ready_sync) begin
+              rx_handshake <= RX_IDLE;
+            end
+          end
+        end
         default: begin
-          rx_reset_request <= rx_request;
-          if (!rx_request && !rx_reset_request && rx_ready_sync) begin
-            rx_handshake <= RX_IDLE;
+          if (rx_request) begin
+            rx_handshake     <= RX_ENTER;
+            rx_reset_request <= 1'b1;
           end
         end
       endcase
@@ -192,6 +201,13 @@ module bxa_lane_clocking (
     .rst_n    (rx_base_rst_n),
     .async_in (rx_reset_request),
     .sync_out (rx_request_seen)
+  );
+
+  bxa_sync #(.WIDTH(1)) u_rx_echo_sync (
+    .clk      (core_clk),
+    .rst_n    (core_base_rst_n),
+    .async_in (rx_request_seen),
+    .sync_out (rx_echo_sync)
   );
 
   bxa_sync #(.WIDTH(1)) u_rx_ready_sync (
