@@ -5,8 +5,6 @@ set write_side *u_elastic_buffer.u_write
 set read_side *u_elastic_buffer.u_read
 set write_pointer [get_cells $write_side.write_pointer_gray*]
 set write_pointer_stage1 [get_cells $read_side.u_write_pointer_sync.stage1*]
-set read_pointer [get_cells $read_side.read_pointer_gray*]
-set read_pointer_stage1 [get_cells $write_side.u_read_pointer_sync.stage1*]
 
 # Write pointer into the core domain
 # Gray coded, so the synchronizer sees one bit change at a time and only the spread of the
@@ -14,11 +12,6 @@ set read_pointer_stage1 [get_cells $write_side.u_read_pointer_sync.stage1*]
 # check, which means nothing between asynchronous clocks.
 set_max_delay 5.0 -ignore_clock_latency -from $write_pointer -to $write_pointer_stage1
 set_false_path -hold -from $write_pointer -to $write_pointer_stage1
-
-# Read pointer into the rx domain
-# Gray coded as above, with the same bound and no hold check.
-set_max_delay 5.0 -ignore_clock_latency -from $read_pointer -to $read_pointer_stage1
-set_false_path -hold -from $read_pointer -to $read_pointer_stage1
 
 # Write-side running flag into the core domain
 # A single level through a two-flop synchronizer. Bound it like the pointers, and drop the

@@ -141,8 +141,9 @@ The plan was reviewed again after the fixes above, with the same method.
        full or overflow during recentering and drop words.
      - High
      - Overflow is detected on the read side from the write pointer, which steps by one.
-       The write side stops writing only on two consecutive synchronized samples that
-       show full.
+       The write side writes every cycle and no longer reads the read pointer at all,
+       because bounded proofs showed that a stop on two consecutive full samples, and one
+       on six equal samples, still dropped words while only five were stored.
      - drift (planned)
    * - R2-3
      - The soft resets were asserted asynchronously into running logic, so a reset could

@@ -35,7 +35,7 @@ Unit                            Function                                        
 Input register                  registers ``rx_data``, ``rx_valid`` and ``rx_lock`` on   1
                                 ``rx_clk``
 Elastic buffer                  8 words of 65 bits, written every rx cycle, read every   1 + 4
-                                core cycle, 4-bit Gray pointers in both directions
+                                core cycle, 4-bit Gray write pointer to the read side
 Frame aligner                   finds the header word of each crossing and tags the      2
                                 hits with its number
 Walk correction (two)           one per half word, each with a 256x64 calibration        6
@@ -141,7 +141,9 @@ Elastic buffer
 
 The buffer holds 8 words of 65 bits (data and valid). The write side stores every
 ``rx_clk`` word, and stores an idle word while ``rx_lock`` is low. Both pointers are
-4-bit Gray counts, and each crosses to the other side through a two-flop synchronizer.
+4-bit Gray counts. The write pointer crosses to the read side through a two-flop
+synchronizer. The read pointer stays on the read side, because the write side writes
+every cycle and needs no view of it (see Overflow).
 
 Centring. The read side compares its pointer with the synchronized write pointer once
 per crossing. The centre is a synchronized difference of 2, which is four words stored.
@@ -155,15 +157,22 @@ read side, so you must give each lane idle words for the buffer to follow drift.
 Overflow. The read side detects an overflow from the synchronized write pointer, which
 steps by one and therefore always shows a true value. It declares an overflow when d
 reaches 5, because the write pointer it sees may be three words old. The buffer may then
-hold all 8 words, and the next write would land on the oldest unread entry. The write side stops writing only when two
-consecutive synchronized samples of the read pointer show the buffer full. A single
-sample is not trusted because the read pointer steps by two on a skip and is loaded on a
-restart, so between its Gray bits it can show a false value for one sample.
+hold all 8 words, and the next write would land on the oldest unread entry. The write
+side writes every cycle and never looks at the read pointer. A view of the read pointer
+on the write side would be two or three cycles old while the read side runs, and false
+between its Gray bits for one sample after a skip (two steps) or a restart (a load), so a
+write side that stopped on it would drop words while only five are stored. Bounded proofs
+found exactly that for a stop on two consecutive full samples, and for a stop on six
+equal samples while the read side primes after a restart (run 013). Because the read side
+restarts by loading near the write pointer, a word that overwrites an unread one is
+always the newer word, and the restart is counted.
 
 Restart. After ``rst_n``, an rx or core soft reset of the lane, or an overflow, the read
 side outputs idle words until a synchronized flag shows the write side running. It then
-sets its pointer in one step to the synchronized write pointer minus 2. The rx reset
-clears the stored valid bits, so no stale word is read after a restart.
+loads its pointer with the synchronized write pointer minus 2, reloads it on each of the
+next eight cycles to follow the write pointer, and starts reading on the next step of
+the write pointer, so no word written before the restart is read. The rx reset clears
+the stored valid bits.
 
 Underflow. The read side declares an underflow when a read finds d = 0 or less, since
 the entry at the read pointer may not be written yet. It does not reload. It holds its pointer and
@@ -313,7 +322,9 @@ the four branches to the partition pins take at most 0.5 ns. The separate paths 
 3.55 ns (late) and 3.25 ns (early), and the skew is 0.3 + 0.05 x (3.55 + 3.25) = 0.64 ns.
 The top's own flops are balanced to the mean arrival at the partitions' flops.
 
-There are eight pointer buses, two in each partition. Their delay is bounded with
+There are four pointer buses, one in each partition (the write pointer into the core
+domain). The requirements count eight, one each way, but the read pointer no longer
+crosses (see Elastic buffer). Their delay is bounded with
 ``set_max_delay -ignore_clock_latency`` and their spread is measured by the clock script,
 because the sign-off timing does not report it.
 

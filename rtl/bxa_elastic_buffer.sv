@@ -20,7 +20,6 @@ module bxa_elastic_buffer (
 );
 
   logic [3:0]       write_pointer_gray;
-  logic [3:0]       read_pointer_gray;
   logic             write_running;
   logic [7:0][63:0] entry_data;
   logic [7:0]       entry_valid;
@@ -31,7 +30,6 @@ module bxa_elastic_buffer (
     .rst_n              (rx_rst_n),
     .word_data          (write_data),
     .word_valid         (write_valid),
-    .read_pointer_gray  (read_pointer_gray),
     .write_pointer_gray (write_pointer_gray),
     .write_running      (write_running),
     .entry_data         (entry_data),
@@ -48,7 +46,6 @@ module bxa_elastic_buffer (
     .write_running      (write_running),
     .entry_data         (entry_data),
     .entry_valid        (entry_valid),
-    .read_pointer_gray  (read_pointer_gray),
     .word_data          (read_data),
     .word_valid         (read_valid),
     .running            (running),

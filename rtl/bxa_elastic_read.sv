@@ -8,7 +8,6 @@ module bxa_elastic_read (
   input  logic             write_running,
   input  logic [7:0][63:0] entry_data,
   input  logic [7:0]       entry_valid,
-  output logic [3:0]       read_pointer_gray,
   output logic [63:0]      word_data,
   output logic             word_valid,
   output logic             running,
@@ -19,6 +18,8 @@ module bxa_elastic_read (
   output logic             ev_underflow,
   output logic             ev_rx_reset
 );
+
+  logic [3:0] read_pointer_gray;
 
   localparam logic [3:0] Centre       = 4'd2;
   localparam logic [3:0] PullInterval = 4'd15;
