@@ -28,17 +28,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 6.237, "target_ns": 6.237},
-    {"port": "rx_clk", "period_ns": 6.237, "target_ns": 6.237},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 6.237,
+      "target_ns": 6.237
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 6.237,
+      "target_ns": 6.237
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "bxa_tb",
+    "files": [
+      "rtl/bxa_bunch_counter.sv",
+      "rtl/bxa_reg_decode.sv",
+      "rtl/bxa_top_event_counter.sv",
+      "rtl/bxa_record_fifo.sv",
+      "rtl/bxa_top_assembly_engine.sv",
+      "rtl/bxa_event_builder.sv",
+      "rtl/bxa_event_queue.sv",
+      "rtl/bxa_uplink.sv",
+      "rtl/bxa_top.sv",
+      "tb/bxa_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_lane0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=drift",
+      "+test=reset_rx",
+      "+test=reset_core"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "model": "model/bxa_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/bxa_lane.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/bxa_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -78,7 +78,7 @@ Bunch counter     12 bits, counts ``bx_strobe``, preset through ``BX_PRESET``, s
                   the strobe and the crossing number to every partition
 Register decode   selects the top or a lane by ``cfg_addr[15:12]``, completes accesses
                   to a lane in reset by itself
-Record FIFOs      one per lane, 17 words of 64 bits, hold lane records while their
+Record FIFOs      one per lane, 1 + 4 x ``BANKS`` words of 64 bits, hold lane records while their
                   windows are open
 Event builder     counts the windows in strobes and runs two assembly engines, one for
                   even and one for odd crossings
@@ -90,7 +90,7 @@ Uplink pipeline   registers the SRAM read data beside the macro and carries it r
 Throughput
 ----------
 
-A lane sustains ``BANKS``/4 hits per cycle, which is one hit per cycle at ``BANKS`` = 4.
+A lane sustains ``BANKS``/4 hits per cycle, which is half a hit per cycle at ``BANKS`` = 2.
 Each hit costs a bank SRAM one write and one read, so at a quarter hit per bank per cycle
 a bank is busy half of its cycles, and the write queues absorb peaks of two hits in one
 cycle.
@@ -197,14 +197,13 @@ lane's record FIFO, even if the FIFO is full and ``slot_ready`` stays low for a 
 record for a crossing with no open window, which includes crossings that were passed by a
 preset, is accepted, discarded and counted in the top's ``LATE0`` to ``LATE3`` for that lane.
 
-The record FIFO of a lane holds 17 words, which is one record of the largest size (a
-header and ``8 * BANKS`` hits, ``1 + 4 * BANKS`` words at ``BANKS`` = 4). A record is passed
-to the builder only once it is complete, so a partial record from a lane that enters core
-reset is discarded by rewinding the write pointer. At the lane rate a record is three
-words, so the same 17 words hold the records of the four open windows (12 words) with
-five words to spare for the words that arrive while an event is written. A larger burst
-holds ``slot_ready`` low, which delays the record but does not make it late. The four
-FIFOs take about 4,900 flops, which is most of the top's area.
+The record FIFO of a lane holds one record of the largest size, a header and
+``8 * BANKS`` hits, which is ``1 + 4 * BANKS`` words (9 at ``BANKS`` = 2). A record is
+passed to the builder only once it is complete, so a partial record from a lane that
+enters core reset is discarded by rewinding the write pointer. At the lane rate a record
+is two words, so the same 9 words hold the records of the four open windows (8 words)
+with one to spare. A larger burst holds ``slot_ready`` low, which delays the record but
+does not make it late, since lateness is judged when a record is offered.
 
 Two assembly engines serve the queues, one for even and one for odd crossings. Engine
 n mod 2 starts on crossing n when its window opens and takes the record of crossing n from
@@ -409,8 +408,27 @@ RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78 um      calibration (2 per parti
                                                         event queue (2 in the top)
 =============================== ======================= ====================================
 
-Each SRAM sits behind a wrapper with ``A_DLY`` tied to 1 and the BIST port held off. At
-``BANKS`` = 4 the block has 26 SRAMs.
+Each SRAM sits behind a wrapper with ``A_DLY`` tied to 1 and the BIST port held off.
+
+Sizes
+~~~~~
+
+``BANKS`` is set to 2. The plan gave about 29,000 cells for a partition and 136,000 for
+the block, with 26 SRAMs at ``BANKS`` = 4. The first full-size synthesis gave 45,958 cells
+for a partition at ``BANKS`` = 4 and 28,036 at ``BANKS`` = 2, because each bank with its
+adjudicator, slot state and write queue costs about 9,000 cells. ``BANKS`` = 2 comes
+nearest the planned figures (run 010), so the design's corrected size is:
+
+=============== ================= ===============================================
+Level           Cells             SRAMs
+=============== ================= ===============================================
+``bxa_lane``    28,034            2 calibration, 2 bank
+``bxa_top``     24,001            2 event queue
+Block           136,137           18
+=============== ================= ===============================================
+
+Each lane then sustains half a hit per core cycle, and the workload loads the event
+queues to about 55% rather than the plan's 85%.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -418,20 +436,18 @@ Partition floorplan
 In a partition the SRAMs are rotated into two columns along the west and east edges with
 their pins facing the middle, which leaves Metal2 and Metal4 free for the south-to-north
 flow in the middle. Each column holds, from the south, one calibration SRAM beside its
-walk pipeline and two bank SRAMs, each with its bank logic and adjudicator at its pin
-edge. The column is 784.48 + 2 x 596.48 = 1977 um tall, so a partition near 2.1 mm tall
-leaves about 120 um for halos and the edge bands. At ``BANKS`` = 5 the odd bank goes to
-the west column, which becomes 2574 um tall, and the partition and the die grow to match.
-The input register, the elastic buffer and the aligner sit in the middle just above the
-lane pins, with the rx flops kept in the south band. The lane merge sits at the north edge
-beside the ``slot_`` pins.
+walk pipeline and one bank SRAM with its bank logic and adjudicator at its pin edge. A
+column is 784.48 + 596.48 = 1381 um tall. With more banks the odd one goes to the west
+column. The input register, the elastic buffer and the aligner sit in the middle just
+above the lane pins, with the rx flops kept in the south band. The lane merge sits at the
+north edge beside the ``slot_`` pins.
 
-The columns take 2 x 118.78 = 238 um of the width, and a partition is at most 0.9 mm
-wide. The six macros cover 0.470 mm\ :sup:`2`, which is 25% of a 0.9 mm x 2.1 mm core.
-Utilization counts cells and macros over the core and must reach 62%, so standard cells
-may take 37% of the core (0.70 mm\ :sup:`2`). The partition size is set from the cell
-area of the first synthesis, which is entered here together with the outline that gives
-62%.
+Utilization counts cells and macros over the core and must be 62%. The floorplan script
+sizes the core from the synthesized area (807,511 um\ :sup:`2` with the SRAMs at
+``BANKS`` = 2) plus 7% for scan flops, the clock tree and repair, at a width set by the
+block outline below. A partition 816 um wide is then 1,886 um tall, and its core of
+800.6 x 1,871.1 um is at 61.9% (run 011 and later). The columns take 2 x 118.78 = 238 um
+of the width.
 
 Block outline
 ~~~~~~~~~~~~~
@@ -444,17 +460,22 @@ along the north edge above the partitions, near 0.3 mm tall. It holds the event 
 the register decode and both event SRAMs, unrotated, side by side and centred over the
 corridor with their pins facing south (1569 um together).
 
-The outline is derived from the row:
+The outline is derived from the row. The partition width is the free choice: for a
+given partition area A the block is (4w + 0.265) mm by (A/w + 0.321) mm, counting the
+channels, the corridor, the top strip and the margins, and 1.6:1 gives w = 0.816 mm.
 
-============================== ======================================
+============================== ==============================================
 Dimension                      Derivation
-============================== ======================================
-Width                          4 x 900 + 50 + 150 + 50 = 3850 um, plus
-                               25 um at each side, about 3.9 mm
-Height                         2100 um partitions + 300 um top strip +
-                               50 um of margins, about 2.45 mm
-Aspect ratio                   3.9 / 2.45 = 1.59, the required 1.6:1
-============================== ======================================
+============================== ==============================================
+Row                            4 x 816.00 + 2 x 49.92 + 149.76 = 3513.60 um
+Width                          3513.60 + 2 x 7.68 margin = 3528.96 um
+Height                         1886.22 partitions + 336.42 top strip +
+                               2 x 7.56 margin = 2237.76 um
+Aspect ratio                   3528.96 / 2237.76 = 1.58
+============================== ==============================================
+
+The top strip is sized from the top's cell area at 55% plus the SRAMs' keep-out
+(336 um against the planned 300 um).
 
 South edge pins, west to east, follow the PHY's order: ``rx0_``, ``rx1_``, ``up0_``,
 ``up1_``, ``rx2_``, ``rx3_``. Each lane's pins lie directly below its partition, and the

@@ -51,6 +51,28 @@ if {$goal eq ""} {
     [format "%.1f%% against %.1f%% within 1 point" [expr {100 * $utilization}] [expr {100 * $goal}]]
 }
 
+# Outline of the top: the partitions in a row on the south edge, plain channels of at most
+# 50 um, the uplink corridor near 150 um, and a wide outline of about 1.6:1
+if {$level eq "bxa_top"} {
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  verdict aspect [expr {$aspect >= 1.5 && $aspect <= 1.7}] \
+    [format "%.2f:1 against 1.6:1 within 0.1" $aspect]
+  set row {}
+  foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
+    lappend row [[$block findInst $name] getBBox]
+  }
+  set gaps {}
+  foreach left [lrange $row 0 2] right [lrange $row 1 3] {
+    lappend gaps [microns [expr {[$right xMin] - [$left xMax]}]]
+  }
+  set bottoms [lsort -unique [lmap box $row {$box yMin}]]
+  lassign $gaps channel_west corridor channel_east
+  verdict channels [expr {$channel_west <= 50.0 && $channel_east <= 50.0 && [llength $bottoms] == 1}] \
+    [format "%.2f and %.2f um against 50 um, partitions in one row" $channel_west $channel_east]
+  verdict corridor [expr {$corridor >= 100.0 && $corridor <= 200.0}] \
+    [format "%.2f um against about 150 um" $corridor]
+}
+
 # Keep-outs: every macro has a halo, and no cell lies within it
 set intruders 0
 set bare {}

@@ -127,6 +127,12 @@ proc block_area {x1 y1 x2 y2} {
   odb::dbBlockage_create $::block [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
     [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]
 }
+# Give every macro the halo that the rows were cut to; the blockages below widen it
+# around the SRAMs
+set halo [expr {round($partition_halo * $::dbu)}]
+foreach inst [concat $partitions $event_srams] {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
 foreach inst $event_srams {
   set box [$inst getBBox]
   block_area [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
