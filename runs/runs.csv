@@ -12,5 +12,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 011,2026-12-22,bxa_lane,detail_place,-0.037,-0.872,-0.027,0.0997,,921833
 012,2026-12-22,bxa_top,detail_place,0.055,0.000,-0.014,,,
 013,2026-12-22,bxa_lane,formal,,,,,,
-014,2026-12-22,bxa_lane,detail_place,0.054,0.000,-0.406,,,1011520
+014,2026-12-22,bxa_lane,detail_place,0.054,0.000,-0.406,,,
 014,2026-12-22,bxa_top,detail_place,0.055,0.000,-0.016,,,
