@@ -74,21 +74,28 @@ check-floorplan: check-floorplan-bxa_lane check-floorplan-bxa_top
 check-floorplan-%: $(B)/%/detail_place/detail_place.def
 	LEVEL=$* STAGE_INPUT=$< $(PNR) flow/check_floorplan.tcl
 
-# Constraints and taps of each level, on its placed DEF or else its netlist
+# Constraints and taps of each level, on its placed DEF
 early: early-bxa_lane early-bxa_top
 
-early-bxa_lane: $(call stage_output,bxa_lane,detail_place)
-	signoff run signoff/bxa_lane.toml --early $<
+early-bxa_lane: $(B)/bxa_lane/detail_place/detail_place.def
+	signoff run signoff/bxa_lane.toml --early $< --out $(B)/signoff/bxa_lane.early
 
-early-bxa_top: $(B)/bxa_top/synth/netlist.v
-	signoff run signoff/bxa_top.toml --early $<
+early-bxa_top: $(B)/bxa_top/detail_place/detail_place.def
+	signoff run signoff/bxa_top.toml --early $< --out $(B)/signoff/bxa_top.early
 
-# Continuous integration: lock, design and bench, then both levels as far as the flow goes,
-# with their early sign-off and floorplan checks
+# Continuous integration: lock, design and bench, the reference model's own cases, then both
+# levels through placement with their early sign-off and floorplan checks
 ci:
-	signoff run signoff/bxa_top.toml --only lock,design,bench
+	signoff run signoff/bxa_top.toml --only lock,design,bench --out $(B)/signoff/ci_bench
+	python3 model/bxa_model.py --self-test
 	$(MAKE) bxa_lane bxa_top
 	$(MAKE) early check-floorplan
+
+# Bounded proofs of the elastic buffer's crossings, outside CI
+formal:
+	bash tests/formal/run.sh
+
+.PHONY: ci formal
 
 # Layout pictures of each placed level, committed under runs/pictures
 pictures: runs/pictures/bxa_lane.png runs/pictures/bxa_top.png

@@ -58,3 +58,21 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -dig
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $stage_dir/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/paths.rpt
 puts "place_timing: wrote $report and $stage_dir/paths.rpt"
+
+# Hold placed setup within 5% of the period (-0.31 ns), unless the open items list it
+set setup_limit [expr {[info exists ::env(PLACE_SETUP_LIMIT)] ? $::env(PLACE_SETUP_LIMIT) : -0.31}]
+set setup_ns [sta::time_sta_ui $setup_slack]
+if {$setup_ns < $setup_limit} {
+  set listed 0
+  set channel [open signoff/pending r]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "$::env(LEVEL):place_setup"} { set listed 1 }
+  }
+  close $channel
+  if {!$listed} {
+    puts [format "place_timing: FAIL setup wns %.3f ns below %.3f ns, and %s:place_setup is not listed" \
+      $setup_ns $setup_limit $::env(LEVEL)]
+    exit 1
+  }
+  puts [format "place_timing: setup wns %.3f ns below %.3f ns, listed in signoff/pending" $setup_ns $setup_limit]
+}
