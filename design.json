@@ -73,7 +73,30 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "bxa_tb",
+    "files": [
+      "tb/bxa_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=drift",
+      "+test=reset_global",
+      "+test=reset_rx",
+      "+test=reset_core",
+      "+test=lane_refused",
+      "+test=preset",
+      "+test=cores_in_reset",
+      "+test=late_lane",
+      "+test=overload",
+      "+test=calibration",
+      "+test=underflow"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/bxa_model.py",
   "macros": [
