@@ -3,9 +3,10 @@ Maryport-BXA design review
 
 The plan of Maryport-BXA was reviewed against the requirements before any design work,
 and each fault was shown with a concrete failing case. The fixes are part of the
-*Maryport-BXA specification*. The last column names the testbench run or the check that
-covers each case, and "planned" marks one that does not exist yet. No row is claimed to
-pass here.
+*Maryport-BXA specification*. The last column names the testbench run, proof or check
+that covers each case, with its result on the RTL of this commit where it has run, and
+"planned" marks one that does not exist yet. The open items list gives every run that
+fails.
 
 First review
 ------------
@@ -28,7 +29,7 @@ First review
      - No full fix exists with two single-port SRAMs, since each word costs a write and a
        read. The aggregate limit (about 1.75 hits per cycle, 7 hits per crossing) is
        stated beside the lane rate, and an overloaded queue drops whole events.
-     - workload, overload (planned)
+     - bench runs workload and overload (pass)
    * - DR-2
      - The event SRAMs' clock-to-output (5.45 ns derated) plus a 2.1 mm route down the
        corridor leaves -0.2 to -0.4 ns of slack on all 128 read data bits. The bank and
@@ -36,14 +37,14 @@ First review
      - High
      - Every SRAM's read data goes straight into a register at the macro's pins. The
        uplink path runs register to register down the corridor.
-     - placed timing (planned)
+     - placed timing at both levels, runs 012 and 014 (read registers +0.05 ns); sign-off timing after routing (planned)
    * - DR-3
      - The row of partitions (4 x 900 + 50 + 150 + 50 = 3850 um) did not fit a 3750 um
        die, and the placement of an odd number of banks was undefined.
      - Medium
      - The die is near 3.9 mm x 2.45 mm, derived from the row. The odd bank goes to the
        west column, and the height at ``BANKS`` = 5 is stated.
-     - floorplan check (planned)
+     - floorplan check in CI (outline 1.58:1, channels 49.92 um, corridor 149.76 um), run 014
    * - DR-4
      - 2.0 + 3.1 ns of nominal insertion becomes 5.36 ns with the 5% derate. Flops in
        ``u_lane0`` and ``u_lane3`` share little of the tree, so derate alone gives about
@@ -52,21 +53,21 @@ First review
      - Nominal insertion at most 4.85 ns (1.8 ns top, 3.0 ns partition), 0.3 ns skew in
        a partition, one long common trunk and a balanced four-way split in the top, all
        judged with derates.
-     - clock script, flat timing (planned)
+     - clock script and flat timing after the clock trees (planned)
    * - DR-5
      - With the measured difference pulled to 4, the buffer holds 6 to 7 words, so a hit
        takes 19 to 20 cycles to its bank against 18, and a full-period drift overwrites an
        unread word before three comparisons allow a skip.
      - High
      - The centre is a synchronized difference of 2, which is four words stored.
-     - drift (planned)
+     - bench run drift (passes, d = 2 at both ends, 17 or 18 cycles to the bank)
    * - DR-6
      - Shifting 0, 1, 0 through a reset synchronizer's second stage clears its domain
        asynchronously during scan shift, chains included.
      - High
      - In ``scan_mode`` a mux after each reset synchronizer drives the domain reset from
        ``rst_n`` and masks the soft resets.
-     - scan shift simulation (planned)
+     - scan shift simulation after chain stitching (planned)
    * - DR-7
      - An rx soft reset with the write pointer at 6 and the read pointer at 2 changes two
        Gray bits at once. The read side goes on reading stale words, and after release
@@ -76,7 +77,7 @@ First review
        idle words until the write side is seen running, then loads its pointer in one
        step. The rx reset clears the stored valid bits. (R2-5 changes the underflow
        case.)
-     - resets (planned)
+     - bench runs reset_global, reset_rx and reset_core (pass)
    * - DR-8
      - With lane 2's core in soft reset, an access to lane 2 is never acknowledged, so the
        write that would release it can never be made. Skew in the release of ``rst_n``
@@ -84,7 +85,7 @@ First review
      - High
      - Each lane returns its synchronized reset state, and the top completes an access
        to a lane in reset by itself (write ignored, read 0, status bit set).
-     - lane access in reset, resets (planned)
+     - bench runs lane_refused and the three reset runs (pass)
    * - DR-9
      - A preset from crossing 1000 to 0 means that crossings 985 to 4079 never close.
        The builder waits for crossing 985, ``slot_ready`` stays low on every lane and
@@ -93,7 +94,7 @@ First review
      - Windows are counted in strobes and end four strobes after the close. Records for
        crossings with no open window are discarded and counted, and a slot that reopens
        with unread hits drops and counts them.
-     - preset, all cores in reset (planned)
+     - bench runs preset and cores_in_reset
    * - DR-10
      - A hit passes the window check at the router one cycle before its slot closes,
        then loses the SRAM to the read-out. It is written after the slot has gone to the
@@ -102,14 +103,14 @@ First review
      - Medium
      - The slot's open flag is checked when the write is granted, and a refused write is
        counted as late.
-     - late lane (planned)
+     - bench run late_lane (passes)
    * - DR-11
      - Chip, pixel, TOA and TOT fill 32 bits, so the pileup tag needs a 33rd bit, and one
        item per beat would halve the slot link and queue capacity.
      - Medium
      - The hit item holds lane 2, chip 2, pixel 8, corrected time 10, TOT 9 and pileup 1
        bits. The partitions send lane 0 and the top fills it in.
-     - the testbench's record checker in every run (planned)
+     - the record checker of every bench run
 
 Second review
 -------------
@@ -134,7 +135,7 @@ The plan was reviewed again after the fixes above, with the same method.
      - A record FIFO per lane in the top, sized for four open windows at the lane rate
        plus the longest event write at the aggregate rate (16 words). Lateness is judged
        when a record is offered, so waiting for FIFO space does not make it late.
-     - workload, preset (planned)
+     - bench runs workload and preset
    * - R2-2
      - The read pointer steps by two on a skip and is loaded on a restart, so its Gray
        code can show a false value for one sample. The write side could then see a false
@@ -144,14 +145,14 @@ The plan was reviewed again after the fixes above, with the same method.
        The write side writes every cycle and no longer reads the read pointer at all,
        because bounded proofs showed that a stop on two consecutive full samples, and one
        on six equal samples, still dropped words while only five were stored.
-     - drift (planned)
+     - bounded proofs of the buffer (run 013) and bench run drift (passes)
    * - R2-3
      - The soft resets were asserted asynchronously into running logic, so a reset could
        cut an SRAM access or a slot link word in the middle of a cycle.
      - High
      - The lane first blocks its slot link, buffer read, SRAM enables and register port,
        and asserts the reset several cycles later. The top discards a partial record.
-     - resets (planned)
+     - bench runs reset_rx and reset_core (pass), handshake proof (run 013)
    * - R2-4
      - The core clock's insertion was planned against the uplink and register-port
        budgets, but no latency was stated for the clocks of the logic outside, so the
@@ -160,7 +161,7 @@ The plan was reviewed again after the fixes above, with the same method.
      - The port budgets count from the mean clock arrival at the port registers, and the
        specification states the latency that the PHY strip and the slow-control block
        must receive.
-     - placed timing (planned)
+     - sign-off port budgets after the clock tree (planned)
    * - R2-5
      - After an underflow the read side reloaded its pointer to the synchronized write
        pointer minus 2, which can point behind words already delivered, so they were
@@ -168,11 +169,11 @@ The plan was reviewed again after the fixes above, with the same method.
      - High
      - After an underflow the read side does not reload. It holds its pointer and
        outputs idle words until the synchronized difference is back at the centre.
-     - underflow (planned)
+     - bench run underflow (passes), duplicate-word proof (run 013)
    * - R2-6
      - A register access to a calibration entry and a hit could meet at the calibration
        SRAM in one cycle, and no rule said which went first.
      - Medium
      - Hits go first. The access waits for a cycle with no hit for that SRAM, which
        every header word gives.
-     - calibration collision (planned)
+     - bench run calibration (passes)

@@ -507,41 +507,48 @@ Test plan
 ---------
 
 The testbench is self-checking and runs the top level. Unless a run states otherwise,
-frames arrive within the legal eight crossings, the buffers are centred and the checker
-compares every event with the reference model (``model/bxa_model.py``). The model gives
-the expected hits of each crossing per lane as sets, the event header fields and the lane
-counters under ideal timing. It does not model resets, presets, back pressure or queue
-overload, so the runs that use them check the events by the rules above.
+frames arrive within the legal eight crossings and the buffers are centred. Its
+scoreboard computes every expected event from the stimulus and the register settings by
+the rules of this specification and *Maryport-BXA interface*, and compares the hits of
+one lane in one event as a set where the order is free. Around resets and presets it
+requires only that the delivered hits are a subset of those sent. The reference model
+(``model/bxa_model.py``) applies the same rules under ideal timing and checks its own
+hand-worked cases; it does not model resets, presets, back pressure or overload.
 
 =========================== ============================================================
 Run                         What it covers
 =========================== ============================================================
-workload                    each lane in turn at the lane rate while the other three run
-                            at 0.15 hits per cycle, which loads the queues to about 85%.
-                            It prints ``FIGURE hits_per_bank_cycle`` (at least 0.25) and
-                            ``FIGURE hits_lost`` (0) and gives the activity for power.
-drift                       lanes skewed by up to eight crossings and each ``rx_clk``
+``workload``                each lane in turn at the lane rate while the other three run
+                            at 0.15 hits per cycle, which loads the queues to about 55%
+                            at ``BANKS`` = 2. It prints ``FIGURE hits_per_bank_cycle``
+                            (at least 0.25) and ``FIGURE hits_lost`` (0) and gives the
+                            activity for power.
+``drift``                   lanes skewed by up to eight crossings and each ``rx_clk``
                             drifting a full period, with no word lost or repeated, the
                             moves counted and the latency (15 + d) printed at both ends
-resets                      each reset alone in mid-traffic (``rst_n``, each lane's rx
-                            and core soft reset), with lane traffic and a register
-                            access in the first cycle after each reset ends
-lane access in reset        register accesses to each lane while its core domain is in
+``reset_global``,           each reset alone in mid-traffic (``rst_n``, one lane's rx
+``reset_rx``,               and core soft reset), with lane traffic and a register
+``reset_core``              access in the first cycle after each reset ends
+``lane_refused``            register accesses to a lane while its core domain is in
                             reset, entering it and leaving it, checking ``REFUSED``
-preset                      a ``BX_PRESET`` in mid-traffic, checking that windows end on
-                            time and that ``LATE`` and ``REUSED`` count the passed
-                            crossings
-all cores in reset          every lane's core domain held in reset, checking that events
+``preset``                  a ``BX_PRESET`` in mid-traffic, checking that windows end on
+                            time and that the counters balance the hits sent
+``cores_in_reset``          every lane's core domain held in reset, checking that events
                             still leave with every lane late and flagged
-late lane                   one lane later than eight crossings, so that hits reach the
+``late_lane``               one lane later than eight crossings, so that hits reach the
                             banks at the close, counted in ``LATE``
-overload                    more hits than the aggregate rate, checking that whole events
+``overload``                more hits than the aggregate rate, checking that whole events
                             are dropped, counted and flagged
-calibration collision       calibration reads and writes during hits on the same SRAM,
-                            checking the wait and the values used
-underflow                   an ``rx_clk`` stopped for a few cycles, checking that the read
+``calibration``             calibration reads and writes during hits on the same SRAM,
+                            carries to both neighbouring crossings, out-of-range hits
+                            and pileup tagging
+``underflow``               an ``rx_clk`` stopped for a few cycles, checking that the read
                             side holds and repeats no word
 =========================== ============================================================
+
+Bounded proofs (``tests/formal``, ``make formal``) check the elastic buffer's crossings
+with a synchronizer model whose first stage can capture a mix of old and new bits, and
+the rx soft-reset handshake.
 
 Outside the testbench, placed timing, the clock script, the flat timing script, the
 floorplan check and the scan shift simulation cover the budgets, sizes and chains above.
