@@ -335,17 +335,17 @@ from them as follows.
 
 Lane inputs. The PHY abuts the block and each lane's top pins lie directly below its
 partition's ``rx_`` pins, so the top adds only a port buffer and a short wire, together
-at most 0.1 ns. The partition's ``rx_`` inputs therefore get an input delay of 2.3 ns.
+at most 0.15 ns. The partition's ``rx_`` inputs therefore get an input delay of 2.35 ns.
 ``rx_clk`` passes a similar buffer on its way to the partition, which moves the reference
-later by about the same amount, so the 2.3 ns figure is conservative.
+later by about the same amount, so the figure is conservative.
 
 North pins of the partition. The ``bx_`` and ``cfg_`` inputs and the ``slot_`` and
 ``cfg_`` outputs run between a top register and a partition register, both on
-``clk_core``. The top's flops are balanced to the partitions' mean, so the two clocks
-arrive within 0.4 ns of each other. Of the 6.037 ns left after the 0.2 ns setup
-uncertainty, 0.4 ns is kept for that difference and the rest is split about evenly. The
-partition gets 2.84 ns from its clock to the pin (or from the pin to its register), and
-the top 2.80 ns for its side, which includes the wires across the top strip.
+``clk_core``. The top's registers for them sit in its strip right above the partitions'
+north edge, so its side is a clock-to-output or a setup time, a short wire and a buffer.
+Of the 6.037 ns left after the 0.2 ns setup uncertainty, the top keeps 2.5 ns for its
+side, which also covers the 0.4 ns by which the two clock arrivals may differ, and the
+partition gets the remaining 3.5 ns.
 
 ============== ==================================== ========= ============== ====================
 Level          Ports                                Clock     Delay outside  Left inside
@@ -353,15 +353,17 @@ Level          Ports                                Clock     Delay outside  Lef
 ``bxa_top``    ``rxN_data``, ``_valid``, ``_lock``  ``rxN``   2.2 ns in      3.84 ns
 ``bxa_top``    ``upN_data``, ``upN_valid``          core      2.2 ns out     3.84 ns
 ``bxa_top``    ``bx_strobe``, ``cfg_``              core      3.1 ns         2.94 ns
-``bxa_lane``   ``rx_data``, ``rx_valid``,           ``rx``    2.3 ns in      3.74 ns
+``bxa_lane``   ``rx_data``, ``rx_valid``,           ``rx``    2.35 ns in     3.69 ns
                ``rx_lock``
-``bxa_lane``   ``bx_``, ``cfg_`` inputs             core      3.2 ns in      2.84 ns
-``bxa_lane``   ``slot_``, ``cfg_`` outputs          core      3.2 ns out     2.84 ns
+``bxa_lane``   ``bx_``, ``cfg_`` inputs,            core      2.5 ns in      3.54 ns
+               ``slot_ready``
+``bxa_lane``   ``slot_``, ``cfg_`` outputs          core      2.5 ns out     3.54 ns
 ============== ==================================== ========= ============== ====================
 
 The last column is the period less the delay and the 0.2 ns setup uncertainty. The
 minimum delays are 0, and the hold checks use the 0.05 ns hold uncertainty. The soft
-reset requests and the in-reset outputs are ``cfg_`` ports and take the same budgets.
+reset requests and the in-reset outputs are ``cfg_`` ports and take the same budgets. In
+the ``func`` mode the scan ports take the budgets of the other ports of their clock.
 
 External clock latency
 ~~~~~~~~~~~~~~~~~~~~~~
