@@ -80,8 +80,11 @@ module bxa_lane_regs #(
     step_sum[OVERFLOWS]     = STEP_WIDTH'(ev_overflow);
     step_sum[UNDERFLOWS]    = STEP_WIDTH'(ev_underflow);
     step_sum[LOCK_LOSSES]   = STEP_WIDTH'(ev_lock_loss);
-    step_sum[UNLOCKED_HITS] = STEP_WIDTH'(ev_unlocked_hits);
-    step_sum[RANGE]         = STEP_WIDTH'(ev_range);
+
+    // Add the mask bits one at a time, because each bit is one hit
+    step_sum[UNLOCKED_HITS] = STEP_WIDTH'(ev_unlocked_hits[0]) + STEP_WIDTH'(ev_unlocked_hits[1]);
+    step_sum[RANGE]         = STEP_WIDTH'(ev_range[0]) + STEP_WIDTH'(ev_range[1]);
+
     for (int bank = 0; bank < BANKS; bank++) begin
       step_sum[EARLY]      = step_sum[EARLY] + STEP_WIDTH'(ev_early[bank]);
       step_sum[LATE]       = step_sum[LATE] + STEP_WIDTH'(ev_late[bank]);
