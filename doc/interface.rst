@@ -341,7 +341,10 @@ A lane's rx soft reset (``LANE_RESET`` bits 3:0) first makes the elastic buffer'
 side output idle words, from the cycle after ``cfg_rx_reset`` rises at the lane, then
 resets the lane's rx domain once the request has crossed into it, which clears the stored
 valid bits. ``cfg_rx_in_reset`` is high from that cycle until the rx domain has left reset and its release has crossed back. The read side
-restarts when it sees the write side running again. Registers stay accessible.
+restarts when it sees the write side running again. Registers stay accessible. A
+request that is dropped after one cycle still gives a full reset of the rx domain, and a
+request raised again while ``cfg_rx_in_reset`` is still high from the previous one is
+taken once the rx domain has seen the previous one fall.
 
 No port accepts a transfer while the logic behind it is in reset: ``slot_valid`` is low
 and lane words are not stored.

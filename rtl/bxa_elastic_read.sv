@@ -19,7 +19,6 @@ module bxa_elastic_read (
   output logic             ev_rx_reset
 );
 
-  logic [3:0] read_pointer_gray;
 
   localparam logic [3:0] Centre       = 4'd2;
   localparam logic [3:0] PullInterval = 4'd15;
@@ -50,7 +49,6 @@ module bxa_elastic_read (
 
   logic [3:0] read_pointer;
   logic [3:0] read_pointer_next;
-  logic [3:0] read_gray_next;
   logic [3:0] load_pointer;
   logic [4:1][3:0] ahead_gray;
   logic [4:1] at;
@@ -117,15 +115,14 @@ module bxa_elastic_read (
   assign above     = at[3] || at[4];
 
   // Keep the difference for the depth and the fault cause
-  // From 5 up the write side is about to stop on a full buffer.
   assign write_pointer = {write_pointer_sync[3], ^write_pointer_sync[3:2], ^write_pointer_sync[3:1], ^write_pointer_sync[3:0]};
   assign difference    = write_pointer - read_pointer;
   assign load_pointer  = write_pointer - Centre;
   assign depth_full    = (depth >= 4'd5) && (depth[3:2] != 2'b11);
 
   // Stop the pointer a cycle after the hold
-  // The hold follows a soft reset request straight from the port, so it
-  // gates only the output valid at once. The restart drops that word.
+  // The hold gates the output valid at once and the pointer a cycle later,
+  // and the restart drops that cycle's word.
   assign stopped         = hold_seen || !write_running_sync;
   assign following_index = read_pointer[2:0] + 3'd1;
   assign current_valid   = entry_valid[read_pointer[2:0]];
@@ -146,10 +143,10 @@ module bxa_elastic_read (
         step       = STEP_LOAD;
         restart    = 1'b1;
       end
-      // Follow the write pointer until the write side has seen the reload
-      // A write side that stopped on a full buffer shows its last writes
-      // first, so only a step after eight cycles starts the read. The two
-      // words before the centre are dropped then.
+      // Follow the write pointer for eight cycles after the reload
+      // Only a step of the write pointer after that starts the read, so no
+      // word written before the restart is read. The two words before the
+      // centre are dropped then.
       READ_PRIME: begin
         if (!(at[2] || above)) begin
           state_next = READ_RESTART;
@@ -211,24 +208,20 @@ module bxa_elastic_read (
     end
   end
 
-  // Step the pointer and its Gray code
+  // Step the pointer
   always_comb begin
     case (step)
       STEP_ONE: begin
         read_pointer_next = read_pointer + 4'd1;
-        read_gray_next    = ahead_gray[1];
       end
       STEP_TWO: begin
         read_pointer_next = read_pointer + 4'd2;
-        read_gray_next    = ahead_gray[2];
       end
       STEP_LOAD: begin
         read_pointer_next = load_pointer;
-        read_gray_next    = load_pointer ^ (load_pointer >> 1);
       end
       default: begin
         read_pointer_next = read_pointer;
-        read_gray_next    = read_pointer_gray;
       end
     endcase
   end
@@ -251,13 +244,12 @@ module bxa_elastic_read (
 
   assign prime_done = (prime_count == 3'd7);
 
-  // Update the pointer and the launch register of its Gray code
+  // Update the pointer and the output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state                <= READ_RESTART;
       hold_seen            <= 1'b0;
       read_pointer         <= '0;
-      read_pointer_gray    <= '0;
       word_valid           <= 1'b0;
       write_running_before <= 1'b0;
       depth                <= '0;
@@ -270,7 +262,6 @@ module bxa_elastic_read (
       state                <= state_next;
       hold_seen            <= hold;
       read_pointer         <= read_pointer_next;
-      read_pointer_gray    <= read_gray_next;
       word_valid           <= read_enable && current_valid && !hold;
       write_running_before <= write_running_sync;
       depth                <= difference;

@@ -173,7 +173,7 @@ module bxa_lane_clocking (
           end
         end
         RX_HELD: begin
-          if (rx_request && !rx_reset_request) begin
+          if (rx_request && !rx_reset_request && !rx_echo_sync) begin
             rx_handshake     <= RX_ENTER;
             rx_reset_request <= 1'b1;
           end else if (!rx_request) begin
