@@ -66,11 +66,11 @@ if {$setup_ns < $setup_limit} {
   set listed 0
   set channel [open signoff/pending r]
   foreach line [split [read $channel] \n] {
-    if {[lindex $line 0] eq "$::env(LEVEL):place_setup"} { set listed 1 }
+    if {[regexp {^(\S+)} $line -> key] && $key eq "place_setup_$::env(LEVEL)"} { set listed 1 }
   }
   close $channel
   if {!$listed} {
-    puts [format "place_timing: FAIL setup wns %.3f ns below %.3f ns, and %s:place_setup is not listed" \
+    puts [format "place_timing: FAIL setup wns %.3f ns below %.3f ns, and place_setup_%s is not listed" \
       $setup_ns $setup_limit $::env(LEVEL)]
     exit 1
   }
