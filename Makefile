@@ -83,10 +83,10 @@ early-bxa_lane: $(B)/bxa_lane/detail_place/detail_place.def
 early-bxa_top: $(B)/bxa_top/detail_place/detail_place.def
 	signoff run signoff/bxa_top.toml --early $< --out $(B)/signoff/bxa_top.early
 
-# Continuous integration: lock, design and bench, the reference model's own cases, then both
-# levels through placement with their early sign-off and floorplan checks
+# Continuous integration: lock, design, bench and mutants, the reference model's own cases,
+# then both levels through placement with their early sign-off and floorplan checks
 ci:
-	signoff run signoff/bxa_top.toml --only lock,design,bench --out $(B)/signoff/ci_bench
+	signoff run signoff/bxa_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(B)/signoff/ci_function
 	python3 model/bxa_model.py --self-test
 	$(MAKE) bxa_lane bxa_top
 	$(MAKE) early check-floorplan
