@@ -124,6 +124,27 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin-sides [expr {$pins > 0 && $misplaced == 0}] "$misplaced of $pins signal pins off their edge"
 
+# South pin order of the top: the PHY's order, west to east, with no group overlapping the next
+if {$level eq "bxa_top"} {
+  set spans {}
+  foreach group [dict get $target south] {
+    set low {}
+    set high {}
+    foreach bterm [$block getBTerms] {
+      if {![string match $group [$bterm getName]]} continue
+      set box [$bterm getBBox]
+      if {$low eq "" || [$box xMin] < $low} { set low [$box xMin] }
+      if {$high eq "" || [$box xMax] > $high} { set high [$box xMax] }
+    }
+    lappend spans [list $group $low $high]
+  }
+  set ordered 1
+  foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+    if {[lindex $west 1] eq "" || [lindex $east 1] eq "" || [lindex $west 2] >= [lindex $east 1]} { set ordered 0 }
+  }
+  verdict pin-order $ordered "south groups west to east: [join [lmap span $spans {lindex $span 0}] {, }]"
+}
+
 # SRAM orientation: the pin edge faces the middle of the core
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
