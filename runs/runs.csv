@@ -15,3 +15,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 014,2026-12-22,bxa_lane,detail_place,0.054,0.000,-0.406,,,
 014,2026-12-22,bxa_top,detail_place,0.055,0.000,-0.016,,,
 015,2026-12-22,bxa_top,mutants,,,,,,
+016,2026-12-22,bxa_top,detail_place,0.055,0.000,-0.016,,,
