@@ -419,14 +419,15 @@ Sizes
 the block, with 26 SRAMs at ``BANKS`` = 4. The first full-size synthesis gave 45,958 cells
 for a partition at ``BANKS`` = 4 and 28,036 at ``BANKS`` = 2, because each bank with its
 adjudicator, slot state and write queue costs about 9,000 cells. ``BANKS`` = 2 comes
-nearest the planned figures (run 010), so the design's corrected size is:
+nearest the planned figures (run 010), so the design's corrected size, in standard cells
+without the SRAMs, is (run 017):
 
 =============== ================= ===============================================
 Level           Cells             SRAMs
 =============== ================= ===============================================
-``bxa_lane``    28,034            2 calibration, 2 bank
-``bxa_top``     24,001            2 event queue
-Block           136,137           18
+``bxa_lane``    28,027            2 calibration, 2 bank
+``bxa_top``     23,995            2 event queue
+Block           136,103           18
 =============== ================= ===============================================
 
 Each lane then sustains half a hit per core cycle, and the workload loads the event
@@ -448,7 +449,7 @@ Utilization counts cells and macros over the core and must be 62%. The floorplan
 sizes the core from the synthesized area (807,511 um\ :sup:`2` with the SRAMs at
 ``BANKS`` = 2) plus 7% for scan flops, the clock tree and repair, at a width set by the
 block outline below. A partition 816 um wide is then 1,886 um tall, and its core of
-800.6 x 1,871.1 um is at 61.9% (run 011 and later). The columns take 2 x 118.78 = 238 um
+800.6 x 1,871.1 um is at 61.2% after placement (run 017). The columns take 2 x 118.78 = 238 um
 of the width.
 
 Block outline
@@ -528,24 +529,32 @@ Run                         What it covers
 ``drift``                   lanes skewed by up to eight crossings and each ``rx_clk``
                             drifting a full period, with no word lost or repeated, the
                             moves counted and the latency (15 + d) printed at both ends
-``reset_global``,           each reset alone in mid-traffic (``rst_n``, one lane's rx
-``reset_rx``,               and core soft reset), with lane traffic and a register
-``reset_core``              access in the first cycle after each reset ends
+``reset_global``,           each reset alone in mid-traffic (``rst_n``, the rx soft
+``reset_rx``,               reset of lanes 1 and 2 in turn, one lane's core soft reset),
+``reset_core``              with lane traffic and a register access in the first cycle
+                            after each reset ends
 ``lane_refused``            register accesses to a lane while its core domain is in
                             reset, entering it and leaving it, checking ``REFUSED``
-``preset``                  a ``BX_PRESET`` in mid-traffic, checking that windows end on
-                            time and that the counters balance the hits sent
+``preset``                  ``BX_PRESET`` writes in mid-traffic, one in each cycle of a
+                            crossing and to numbers whose next one crosses bit 3 or bit
+                            11, one of them shortly before the wrap, checking the event
+                            crossing numbers, the value that ``BX_PRESET`` reads in each
+                            cycle of a crossing, that windows end on time and that the
+                            counters balance the hits sent
 ``cores_in_reset``          every lane's core domain held in reset, checking that events
                             still leave with every lane late and flagged
 ``late_lane``               one lane later than eight crossings, so that hits reach the
                             banks at the close, counted in ``LATE``
-``overload``                more hits than the aggregate rate, checking that whole events
-                            are dropped, counted and flagged
+``overload``                more hits than the aggregate rate, then five hits per lane
+                            and crossing, checking that whole events are dropped,
+                            counted and flagged
 ``calibration``             calibration reads and writes during hits on the same SRAM,
                             carries to both neighbouring crossings, out-of-range hits
                             and pileup tagging
 ``underflow``               an ``rx_clk`` stopped for a few cycles, checking that the read
-                            side holds and repeats no word
+                            side holds and repeats no word, then another ``rx_clk`` 5%
+                            fast with no idle words, checking that ``OVERFLOWS`` and
+                            ``RESTARTS`` count each overflow and no word is repeated
 =========================== ============================================================
 
 Bounded proofs (``tests/formal``, ``make formal``) check the elastic buffer's crossings
