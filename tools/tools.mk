@@ -11,3 +11,6 @@ PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
 # Simulation and equivalence
 SIM = poppy sim
 EQUIV = eqcheck
+
+# Every testbench run in the four-state simulator
+SIM_BENCH = bash tools/sim_bench.sh
