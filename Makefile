@@ -91,11 +91,15 @@ ci:
 	$(MAKE) bxa_lane bxa_top
 	$(MAKE) early check-floorplan
 
+# Every testbench run in the four-state simulator, outside CI
+sim-bench:
+	$(SIM_BENCH)
+
 # Bounded proofs of the elastic buffer's crossings, outside CI
 formal:
 	bash tests/formal/run.sh
 
-.PHONY: ci formal
+.PHONY: ci formal sim-bench
 
 # Layout pictures of each placed level, committed under runs/pictures
 pictures: runs/pictures/bxa_lane.png runs/pictures/bxa_top.png
