@@ -18,3 +18,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 016,2026-12-22,bxa_top,detail_place,0.055,0.000,-0.016,,,
 017,2026-12-22,bxa_lane,detail_place,-0.036,-0.846,-0.541,,,
 017,2026-12-22,bxa_top,detail_place,0.038,0.000,-0.058,,,
+018,2026-12-22,bxa_top,mutants,,,,,,

@@ -147,6 +147,9 @@ module bxa_tb;
         rx_valid[lane] <= 1'b1;
         word_index++;
         if (word_index == current.words.size()) current = null;
+      end else if (no_idle[lane] && lane_lock[lane]) begin
+        rx_data[lane] <= {1'b0, junk[62:41], 1'b1, junk[39:32], 1'b0, junk[30:0]};
+        rx_valid[lane] <= 1'b1;
       end else begin
         rx_data[lane] <= junk;
         rx_valid[lane] <= junk[7] & ~lane_lock[lane];

@@ -180,3 +180,62 @@
     last_latency = cycle - start;
     if (last_latency > latency_limit(address)) report_error($sformatf("access to %h took %0d cycles, limit %0d", address, last_latency, latency_limit(address)));
   endtask
+
+  // Start an access so that the pins see cfg_req in a given cycle of the crossing (0 is the strobe cycle)
+  task automatic cfg_access_in_phase(input bit write, input bit [15:0] address, input bit [31:0] data, input int phase,
+                                     output bit [31:0] read_data, output int seen_crossing);
+    int start;
+    repeat (3) @(core_edge);
+    while (((cycle + 1) & 3) != phase) @(core_edge);
+    if (write && address == REG_BX_PRESET) begin
+      renumber_at = crossing + 1;
+      renumber_value = int'(data[11:0]);
+    end
+    cfg_req <= 1'b1;
+    cfg_we <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    cfg_pending = 1'b1;
+    start = cycle;
+    @(core_edge);
+    seen_crossing = crossing;
+    while (!sampled_ack && cycle - start < HANG_LIMIT) @(core_edge);
+    cfg_req <= 1'b0;
+    cfg_we <= 1'b0;
+    if (!sampled_ack) begin
+      $display("ERROR: register access to %h not acknowledged within %0d cycles", address, HANG_LIMIT);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    read_data = sampled_rdata;
+    access_count++;
+    if (cycle - start > latency_limit(address)) report_error($sformatf("access to %h took %0d cycles, limit %0d", address, cycle - start, latency_limit(address)));
+  endtask
+
+  // Read BX_PRESET in each cycle of a crossing
+  // A read in the strobe cycle may return the crossing before, as that strobe is still being taken.
+  task automatic check_bx_preset_phases(string what);
+    bit [31:0] value;
+    int seen;
+    for (int phase = 0; phase < 4; phase++) begin
+      cfg_access_in_phase(1'b0, REG_BX_PRESET, 32'h0, phase, value, seen);
+      if (value[31:12] != 20'h0) report_error($sformatf("%s: BX_PRESET reads %h, upper bits set", what, value));
+      if (int'(value[11:0]) == crossing_number[seen]) continue;
+      if (phase == 0 && int'(value[11:0]) == crossing_number[seen - 1]) continue;
+      report_error($sformatf("%s: BX_PRESET read in cycle %0d of crossing %0d returned %0d, last crossing started %0d", what, phase, seen, value[11:0], crossing_number[seen]));
+    end
+    $display("bench: %s, BX_PRESET read in all four cycles of a crossing", what);
+  endtask
+
+  // Write BX_PRESET in a chosen cycle of a crossing and check the numbers that follow
+  task automatic preset_in_phase(int value, int phase, string what);
+    bit [31:0] ignored;
+    int seen;
+    int first;
+    cfg_access_in_phase(1'b1, REG_BX_PRESET, 32'(value & 4095), phase, ignored, seen);
+    first = renumber_at;
+    $display("bench: %s, BX_PRESET %0d written in cycle %0d of crossing %0d", what, value & 4095, phase, seen);
+    wait_until_crossing(first + 1);
+    check_bx_preset_phases(what);
+    if (crossing_number[first] != (value & 4095)) report_error($sformatf("%s: crossing %0d numbered %0d", what, first, crossing_number[first]));
+  endtask

@@ -19,6 +19,7 @@
   bit drift_on = 1'b0;
   bit clocks_stopped = 1'b0;
   bit lane_lock [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit no_idle [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
   class Frame;
     int crossing;

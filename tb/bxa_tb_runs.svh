@@ -80,6 +80,9 @@
       check_calibration(lane, 3, pixel_table[3][banks - 1][PIXELS_PER_BANK - 1]);
     end
 
+    // Check the first buffer start of every lane
+    for (int lane = 0; lane < LANES; lane++) expect_read(lane_address(lane, LANE_RESTARTS), 32'h1, $sformatf("lane %0d RESTARTS after rst_n", lane));
+
     preset_counter(0, "initial preset");
   endtask
 
@@ -456,21 +459,20 @@
   endtask
 
   // Reset one lane's rx domain in mid-traffic
-  task automatic run_reset_rx();
-    int lane = 1;
+  task automatic rx_reset(int lane);
     int requested, set_at, cleared_at;
     int index;
+    int flagged_before;
     bit [31:0] value;
-    bring_up();
-    start_traffic();
-    wait_crossings(100);
     lane_write(lane, LANE_RESTARTS, 32'h0);
     reg_write(REG_REFUSED, 32'h1);
     requested = crossing;
+    flagged_before = flagged_events[lane];
     index = add_disturbance(lane, requested - 20, MAX_CROSSINGS - 1, MODE_SUBSET);
     $display("bench: rx soft reset of lane %0d at crossing %0d", lane, crossing);
     reg_write(REG_LANE_RESET, 32'h1 << lane);
     wait_status(32'h1 << lane, 1'b1, set_at);
+    expect_read(REG_STATUS, 32'h1 << lane, "STATUS during rx reset");
     expect_read(lane_address(lane, LANE_WINDOW), window_word(lane), "WINDOW during rx reset");
     expect_read(REG_REFUSED, 32'h0, "REFUSED after an access during rx reset");
     wait_crossings(3);
@@ -486,8 +488,17 @@
     top_late_allowed = 1'b1;
     wait_crossings(100);
     lane_read(lane, LANE_RESTARTS, value);
-    if (value == 0) report_error("RESTARTS did not count the restart after rx reset");
-    if (flagged_events[lane] == 0) report_error("no event flagged the lane after its rx reset");
+    if (value == 0) report_error($sformatf("lane %0d RESTARTS did not count the restart after rx reset", lane));
+    else $display("bench: lane %0d RESTARTS %0d after rx reset", lane, value);
+    if (flagged_events[lane] == flagged_before) report_error($sformatf("no event flagged lane %0d after its rx reset", lane));
+  endtask
+
+  task automatic run_reset_rx();
+    bring_up();
+    start_traffic();
+    wait_crossings(100);
+    rx_reset(1);
+    rx_reset(2);
   endtask
 
   // Reset one lane's core domain in mid-traffic
@@ -533,7 +544,32 @@
     for (int lane = 0; lane < LANES; lane++) end_disturbance(add_disturbance(lane, preset_at - 16, MAX_CROSSINGS - 1, MODE_SUBSET), preset_at + 8);
     top_late_allowed = 1'b1;
     count_events_over(40, "across the preset");
-    wait_crossings(110);
+
+    // Preset in each cycle of a crossing, next to bit 3, bit 11 and the wrap
+    check_bx_preset_phases("before the preset series");
+    preset_in_traffic(12'h7FF, 0, "preset in the strobe cycle");
+    preset_in_traffic(12'hFF7, 0, "preset in the strobe cycle");
+    preset_in_traffic(12'h8F7, 1, "preset one cycle after the strobe");
+    preset_in_traffic(12'hBFF, 2, "preset two cycles after the strobe");
+    preset_in_traffic(12'h5F7, 3, "preset three cycles after the strobe");
+    wait_crossings(70);
+  endtask
+
+  // Preset the counter to a value and excuse the crossings it passes
+  // The ranges are opened before the write, because events near the preset can leave while it is made.
+  task automatic preset_in_traffic(int value, int phase, string what);
+    int excuse, unmatched;
+    int index [LANES];
+    excused.push_back('{crossing - 16, MAX_CROSSINGS - 1});
+    excuse = excused.size() - 1;
+    unmatched_allowed.push_back('{crossing, MAX_CROSSINGS - 1});
+    unmatched = unmatched_allowed.size() - 1;
+    for (int lane = 0; lane < LANES; lane++) index[lane] = add_disturbance(lane, crossing - 16, MAX_CROSSINGS - 1, MODE_SUBSET);
+    preset_in_phase(value, phase, what);
+    excused[excuse].last = renumber_at - 1;
+    unmatched_allowed[unmatched].last = renumber_at + 24;
+    for (int lane = 0; lane < LANES; lane++) end_disturbance(index[lane], renumber_at + 8);
+    wait_crossings(40);
   endtask
 
   // Hold every lane's core in reset
@@ -596,6 +632,16 @@
     end
     $display("bench: all lanes at the lane rate from crossing %0d to %0d", full_from[0], full_until[0]);
     wait_until_crossing(full_until[0] + 20);
+
+    // Send five hits a lane per crossing, far above what the event queues pass
+    $display("bench: five hits per lane and crossing from crossing %0d", crossing + 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      end_disturbance(add_disturbance(lane, crossing - 16, MAX_CROSSINGS - 1, MODE_SUBSET), crossing + 100);
+      lane_count[lane] = 5;
+    end
+    wait_crossings(60);
+    for (int lane = 0; lane < LANES; lane++) lane_count[lane] = -1;
+    wait_crossings(20);
     require_drops = 1'b1;
   endtask
 
@@ -689,6 +735,38 @@
     else $display("bench: lane %0d UNDERFLOWS %0d", lane, value);
     expect_read(lane_address(lane, LANE_OVERFLOWS), 32'h0, "OVERFLOWS after the stopped rx clock");
     if (flagged_events[lane] == 0) report_error("no event flagged the buffer underflow");
+    buffer_overflow(0);
+  endtask
+
+  // Run one lane clock fast with no idle words, so that the buffer overflows and restarts
+  task automatic buffer_overflow(int lane);
+    int index;
+    bit [31:0] overflows, restarts;
+    lane_write(lane, LANE_OVERFLOWS, 32'h0);
+    lane_write(lane, LANE_RESTARTS, 32'h0);
+    lane_write(lane, LANE_UNDERFLOWS, 32'h0);
+    index = add_disturbance(lane, crossing - 20, MAX_CROSSINGS - 1, MODE_SUBSET);
+    account_lane[lane] = 1'b0;
+    top_late_allowed = 1'b1;
+    $display("bench: lane %0d rx clock 5%% fast with no idle words from crossing %0d", lane, crossing);
+    drift_rate[lane] = -0.05;
+    no_idle[lane] = 1'b1;
+    drift_on = 1'b1;
+    wait_crossings(50);
+    drift_on = 1'b0;
+    no_idle[lane] = 1'b0;
+    drift_rate[lane] = 0.0;
+    $display("bench: lane %0d back at the core rate from crossing %0d", lane, crossing);
+    wait_crossings(30);
+    end_disturbance(index, crossing);
+    lane_read(lane, LANE_OVERFLOWS, overflows);
+    lane_read(lane, LANE_RESTARTS, restarts);
+    $display("bench: lane %0d OVERFLOWS %0d RESTARTS %0d", lane, overflows, restarts);
+    if (overflows == 0) report_error($sformatf("lane %0d OVERFLOWS is 0 with its rx clock 5%% fast and no idle words", lane));
+    if (restarts != overflows) report_error($sformatf("lane %0d RESTARTS %0d after %0d overflows", lane, restarts, overflows));
+    expect_read(lane_address(lane, LANE_UNDERFLOWS), 32'h0, $sformatf("lane %0d UNDERFLOWS after overflows", lane));
+    report_latency(lane, "after overflows");
+    wait_crossings(20);
   endtask
 
   task automatic run_selected();

@@ -4,7 +4,7 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period=6.237
 runs="workload drift reset_global reset_rx reset_core lane_refused preset cores_in_reset late_lane overload calibration underflow"
 
