@@ -274,7 +274,7 @@ Address   Name           Acc  Content
 0x015     UNLOCKED_HITS  RC   hits dropped while the aligner was not locked
 0x016     RANGE          RC   hits dropped as out of range after walk correction
 0x017     EARLY          RC   hits refused at the bank because their slot had not opened
-0x018     LATE           RC   hits refused at the bank because their slot had closed
+0x018     LATE           RC   hits refused at the bank because their slot had closed or was reopened by a preset
 0x019     SLOT_FULL      RC   hits refused because their slot held eight hits of that bank
 0x01A     QUEUE_FULL     RC   hits dropped at a full write queue
 0x01B     REUSED         RC   hits lost unread when their slot reopened

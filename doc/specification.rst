@@ -205,6 +205,16 @@ is two words, so the same 9 words hold the records of the four open windows (8 w
 with one to spare. A larger burst holds ``slot_ready`` low, which delays the record but
 does not make it late, since lateness is judged when a record is offered.
 
+A burst in one bank can still make records late, because the lane offers a record only
+after the read-out of every bank has ended. Counted from the lane's strobe, the first word
+of a record is judged in cycle 8 + r, where r is the number of reads of its fullest bank
+plus the writes granted to that bank during them. The window allows 16 cycles, so a
+record is on time while r is at most 8. A bank reads one record at a time and the link
+sends records in crossing order, so the records that follow a late one are delayed as
+well. Above the lane rate (for example, five hits to one bank in two consecutive
+crossings) whole records can therefore be discarded and counted in ``LATE0`` to
+``LATE3``.
+
 Two assembly engines serve the queues, one for even and one for odd crossings. Engine
 n mod 2 starts on crossing n when its window opens and takes the record of crossing n from
 the head of each lane FIFO, lanes 0 to 3 in turn, as the records arrive. A "younger

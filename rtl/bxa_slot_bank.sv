@@ -62,7 +62,7 @@ module bxa_slot_bank (
   assign head_count  = slot_count[head_slot];
   assign head_open   = slot_open[head_slot]
                     && (slot_tag[head_slot] == queue_head.crossing[11:5])
-                    && !(strobe && head_slot == close_slot);
+                    && !(strobe && (head_slot == close_slot || head_slot == open_slot));
   assign head_behind = (queue_head.crossing - crossing_now) >= 12'd2048;
 
   // Read-out engine: a record is looked up, then streamed from the SRAM

@@ -39,8 +39,17 @@ Survivors, with the reason each survives:
 - The builder's window-table loss condition (two mutants) and a stale slot at close after
   a backward preset with unread hits: not yet built as tests.
 
-Two observations from the new runs were not investigated and stay open. A lone preset to
-0x5F7 written in the last cycle of a crossing left 8 hits of lane 2 and 1 of lane 1
-neither delivered nor counted, which the counters should balance. In a burst of five hits
-to one bank in two consecutive crossings, three lane 0 records were discarded as late at
-the top, which looks early. Neither case is in the committed runs.
+Two observations from the new runs were then investigated with probes in a scratch copy
+of the bench. A lone preset to 0x5F7 left hits neither delivered nor counted: after a
+preset the new numbering can reopen a slot that still holds an open crossing, and a write
+granted to that slot in the strobe cycle was counted in ``HITS`` while the reopening
+cleared its count, so it was lost from every counter. Over 40 seeds of that preset, 4 runs
+failed the balance before and none after the slot bank refused a write to the slot being
+reopened, as it already did for the slot being closed; the refused hit is counted in
+``LATE`` or ``EARLY``. The other, three lane 0 records discarded as late at the top after a
+burst of five hits to one bank in two crossings, is no design fault: the lane offers a
+record only after every bank's read-out, about 8 + r cycles after the strobe (r the reads
+of the fullest bank and the writes granted to it meanwhile), so a record with r above 8
+misses the 16-cycle window. The specification said wrongly that a burst never makes a
+record late; it now gives this bound. Neither case is in the committed runs, which all
+pass with the fix.
