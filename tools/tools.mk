@@ -6,7 +6,7 @@ THREADS ?= 8
 SYNTH = gatesyn tools/synth.tcl
 
 # Place and route, on OpenROAD Tcl scripts
-PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
+PNR = PNR_HOOKS=tools/hooks laypnr -threads $(THREADS) -no_init -no_splash -exit
 
 # Simulation and equivalence
 SIM = poppy sim
@@ -14,3 +14,6 @@ EQUIV = eqcheck
 
 # Every testbench run in the four-state simulator
 SIM_BENCH = bash tools/sim_bench.sh
+
+# The project's own netlist and test simulations
+SIM_NETLIST = bash tools/sim_netlist.sh
