@@ -1,6 +1,9 @@
 # Maryport-BXA build
 
 include tools/tools.mk
+include tests/tests.mk
+include flow/targets/targets.mk
+.DEFAULT_GOAL := all
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -14,8 +17,9 @@ LEVELS := bxa_lane bxa_top
 bxa_lane_RTL := $(shell tclsh flow/common/design_files.tcl designs/bxa_lane.json)
 bxa_top_RTL := $(shell tclsh flow/common/design_files.tcl design.json)
 
-# Stages in order. Clock tree, routing and GDS will follow detail_place.
-PNR_STAGES := floorplan scan_swap global_place scan_stitch detail_place place_timing
+# Stages in order
+PNR_STAGES := floorplan scan_swap global_place scan_stitch detail_place place_timing cts global_route \
+  detail_route eco final
 
 input_floorplan := synth/netlist.v
 input_scan_swap := floorplan/floorplan.def
@@ -23,17 +27,25 @@ input_global_place := scan_swap/scan_swap.def
 input_scan_stitch := global_place/global_place.def
 input_detail_place := scan_stitch/scan_stitch.def
 input_place_timing := detail_place/detail_place.def
+input_cts := detail_place/detail_place.def
+input_global_route := cts/cts.def
+input_detail_route := global_route/global_route.def
+input_eco := detail_route/detail_route.def
+input_final := eco/eco.def
 
 output_place_timing := timing.rpt
 
 # A level's own script for a stage comes before the shared one
 script = $(firstword $(wildcard flow/$(1)/$(2).tcl flow/common/$(2).tcl))
 extra_floorplan = flow/$(1)/pdn.tcl
+extra_cts = $(wildcard flow/$(1)/cts_post.tcl tools/hooks/cts.tcl)
+extra_global_route = $(wildcard flow/$(1)/global_route_post.tcl)
+extra_detail_route = $(B)/$(1)/global_route/global_route.guide
 stage_output = $(B)/$(1)/$(2)/$(or $(output_$(2)),$(2).def)
 
-all: bxa_lane
+all: bxa_lane bxa_top
 
-bxa_lane: $(call stage_output,bxa_lane,place_timing)
+bxa_lane: $(call stage_output,bxa_lane,place_timing) $(B)/bxa_lane/final/final.gds
 
 # Synthesis
 define synth_rules
@@ -68,6 +80,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_rules,$(level),$(stage)))))
 
+# GDS of each level, from its final DEF and the drawn cells, SRAMs and partitions
+$(B)/%/final/final.gds: $(B)/%/final/final.def flow/common/gds.py
+	GDS_DEF=$< GDS_OUT=$@ GDS_DESIGN=$* GDS_LEF="$(gds_lef_$*)" GDS_IN="$(gds_in_$*)" \
+	  klayout -zz -r flow/common/gds.py 2>&1 | tee $(@D)/gds.log
+
 # Floorplan and scan targets of each placed level
 check-floorplan: check-floorplan-bxa_lane check-floorplan-bxa_top
 
@@ -83,13 +100,35 @@ early-bxa_lane: $(B)/bxa_lane/detail_place/detail_place.def
 early-bxa_top: $(B)/bxa_top/detail_place/detail_place.def
 	signoff run signoff/bxa_top.toml --early $< --out $(B)/signoff/bxa_top.early
 
-# Continuous integration: lock, design, bench and mutants, the reference model's own cases,
-# then both levels through placement with their early sign-off and floorplan checks
-ci:
-	signoff run signoff/bxa_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(B)/signoff/ci_function
+# Layout checks of the sign-off command on each routed level: legal macros, connected supplies,
+# routes without opens, shorts or router faults, constraints that match and cover, and slack.
+# A failure that signoff/pending lists leaves the verdict open, which passes here.
+layout-check-%: $(B)/%/final/final.gds
+	signoff run signoff/$*.toml --only macros,grid,routing,sdc,constrained,slack -j 2 --out $(B)/signoff/$*.layout
+
+# Continuous integration: lock, design, bench, mutants and coverage with the reference model's own
+# cases, beside both levels through routing with their early sign-off, floorplan, equivalence and
+# layout checks. Run it with make -j 4: the levels' stages run in order, the checks beside them.
+ci: ci-function ci-bxa_lane ci-bxa_top
+	@echo "ci: every check passed"
+
+ci-function:
+	signoff run signoff/bxa_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(B)/signoff/ci_function
 	python3 model/bxa_model.py --self-test
-	$(MAKE) bxa_lane bxa_top
-	$(MAKE) early check-floorplan
+
+ci-bxa_lane ci-bxa_top: ci-%: % early-% check-floorplan-% eqcheck-% layout-check-%
+
+# Every level from a clean checkout to GDS, the full sign-off run of each, partition first, and
+# the project's own scripts
+signoff: bxa_lane bxa_top
+	signoff run signoff/bxa_lane.toml -j 4 --out $(B)/signoff/bxa_lane
+	signoff run signoff/bxa_top.toml -j 4 --out $(B)/signoff/bxa_top
+	$(MAKE) own-checks
+
+own-checks: scan-shift-bxa_lane scan-shift-bxa_top xcheck-bxa_lane xcheck-bxa_top latency \
+  targets-bxa_lane targets-bxa_top flat-timing
+
+.PHONY: ci ci-function ci-bxa_lane ci-bxa_top signoff own-checks
 
 # Every testbench run in the four-state simulator, outside CI
 sim-bench:

@@ -1,4 +1,4 @@
-include = "signoff/bxa_lane.limits.toml"
+include = ["signoff/bxa_lane.limits.toml", "signoff/coverage.toml"]
 design = "designs/bxa_lane.json"
 
 [files]
@@ -63,8 +63,8 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 # Crossings between rx_clk and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_elastic_buffer.u_write.write_pointer_gray*", "*u_elastic_buffer.u_read.read_pointer_gray*"]
-reason = "Gray-coded elastic buffer pointers, one bit change per word, each into a two-flop synchronizer"
+from = ["*u_elastic_buffer.u_write.write_pointer_gray*"]
+reason = "the Gray-coded elastic buffer write pointer, one bit change per word, each bit into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,4 @@
-include = "signoff/bxa_top.limits.toml"
+include = ["signoff/bxa_top.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [vars]

@@ -69,8 +69,23 @@ if {$dropped == 0} {
 puts "abstract: $dropped set_driving_cell lines left out of $view_sdc"
 read_sdc $view_sdc
 
+# Extract a routed layout, and estimate a placed one
 source $views/setRC.tcl
-estimate_parasitics -placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $views/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing model of this corner
 set lib_file $view_dir/$view_name.lib

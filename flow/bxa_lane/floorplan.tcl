@@ -100,6 +100,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Place the SRAM columns flush with the west and east core edges. R90 turns the pin edge of a
 # west SRAM to the east and R270 that of an east SRAM to the west, so both face the logic.
 set core_left $core_margin_x
+set vertical_pitch 0.48
 set core_right [expr {$core_margin_x + $core_width}]
 foreach {side insts orientation} [list west $west R90 east $east R270] {
   set y $core_margin_y
@@ -108,7 +109,9 @@ foreach {side insts orientation} [list west $west R90 east $east R270] {
     set width [microns [$master getHeight]]
     set height [microns [$master getWidth]]
     if {$side eq "west"} {
-      set x $core_left
+      # Put the pin edge on a vertical track. A track 0.26 um off the edge carried wires
+      # that left Metal2 spacing faults beside the pins.
+      set x [expr {ceil(($core_left + $width) / $vertical_pitch) * $vertical_pitch - $width}]
     } else {
       set x [expr {$core_left + floor(($core_right - $width - $core_left) / $site_width) * $site_width}]
     }

@@ -30,3 +30,17 @@ set place_density 0.70
 set scan_clocks {rx_clk 1 clk_core 9}
 set scan_chain_limit 1000
 set scan_sync_first_stage {*.stage1*}
+
+# Clock tree and repair
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set setup_margin 0.05
+# Hold into the SRAMs and across the derates needs more than a token margin at the fast corner
+set hold_margin 0.08
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Hold margin on the extracted wires, for the sign-off extraction's wider RC spread
+set eco_hold_margin 0.05

@@ -44,17 +44,33 @@ set scan_first_chain 40
 set scan_chain_limit 1000
 set scan_sync_first_stage {*.stage1*}
 
-# Read the partition's views ahead of flow/common/open.tcl. The partition's LEF must follow
+# Read the partition's LEF ahead of flow/common/open.tcl. The partition's LEF must follow
 # the technology, so the technology is read here first. open.tcl then reads it again as a
-# library, which only warns about duplicate via rules.
+# library, which only warns about duplicate via rules. open.tcl reads the partition's Liberty
+# for each corner that it loads.
 if {![ord::db_has_tech]} {
   read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 }
-foreach view [list $partition_views/$partition_master.lef \
-    $partition_views/${partition_master}_slow.lib] {
+set partition_libraries {}
+foreach corner {slow fast} {
+  dict set partition_libraries $corner $partition_views/${partition_master}_$corner.lib
+}
+foreach view [list $partition_views/$partition_master.lef {*}[dict values $partition_libraries]] {
   if {![file exists $view]} {
     error "setup: partition view $view is missing, build it with make abstract-bxa_lane"
   }
 }
 read_lef $partition_views/$partition_master.lef
-read_liberty $partition_views/${partition_master}_slow.lib
+
+# Clock tree and repair
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set setup_margin 0.05
+set hold_margin 0.08
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Hold margin on the extracted wires, for the sign-off extraction's wider RC spread
+set eco_hold_margin 0.05

@@ -1,7 +1,7 @@
 # Top level rules
 
-# Partition views, from the lane's placed layout
-LANE_VIEW_STAGE ?= detail_place
+# Partition views, from the lane's routed layout
+LANE_VIEW_STAGE ?= final
 lane_view_input = $(call stage_output,bxa_lane,$(LANE_VIEW_STAGE))
 lane_views := $(B)/bxa_lane/abstract
 lane_view_files := $(lane_views)/bxa_lane.lef \
@@ -35,5 +35,10 @@ abstract-bxa_lane: $(lane_view_files)
 # Every top stage reads the partition's views, so a new view redoes them
 $(foreach stage,$(PNR_STAGES),$(call stage_output,bxa_top,$(stage))): $(lane_view_files)
 
-bxa_top: $(call stage_output,bxa_top,place_timing)
+# The top's GDS takes in the lane's
+gds_lef_bxa_top = $(lane_views)/bxa_lane.lef
+gds_in_bxa_top = $(B)/bxa_lane/final/final.gds
+$(B)/bxa_top/final/final.gds: $(B)/bxa_lane/final/final.gds $(lane_views)/bxa_lane.lef
+
+bxa_top: $(call stage_output,bxa_top,place_timing) $(B)/bxa_top/final/final.gds
 .PHONY: bxa_top

@@ -3,6 +3,9 @@
 source flow/$::env(LEVEL)/setup.tcl
 source flow/common/open.tcl
 
+# Put a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Buffer long and heavy nets, scan_en among them, before the cells are legalized
 estimate_parasitics -placement
 repair_design

@@ -14,10 +14,36 @@ foreach master $sram_masters {
   read_lef $views/lef/$master.lef
 }
 
-# Slow corner
-read_liberty $views/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $sram_masters {
-  read_liberty $views/lib/${master}_slow_1p08V_125C.lib
+# Slow corner alone up to placement, then slow and fast from the clock tree on, so that
+# repair sees hold at the fast corner
+set corner_libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![info exists load_corners]} {
+  set load_corners slow
+}
+if {[llength $load_corners] > 1} {
+  define_corners {*}$load_corners
+  foreach corner $load_corners {
+    lassign [dict get $corner_libraries $corner] cell_library sram_suffix
+    read_liberty -corner $corner $views/lib/$cell_library.lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $views/lib/${master}_$sram_suffix.lib
+    }
+    if {[info exists partition_libraries]} {
+      read_liberty -corner $corner [dict get $partition_libraries $corner]
+    }
+  }
+} else {
+  lassign [dict get $corner_libraries $load_corners] cell_library sram_suffix
+  read_liberty $views/lib/$cell_library.lib
+  foreach master $sram_masters {
+    read_liberty $views/lib/${master}_$sram_suffix.lib
+  }
+  if {[info exists partition_libraries]} {
+    read_liberty [dict get $partition_libraries $load_corners]
+  }
 }
 
 # Netlist from synthesis, or the previous stage's DEF

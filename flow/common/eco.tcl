@@ -1,0 +1,58 @@
+# Timing repair on the routed layout
+
+source flow/$::env(LEVEL)/setup.tcl
+set load_corners {slow fast}
+source flow/common/open.tcl
+set ::clock_tree_built 1
+
+# Extract the routed wires once and give both corners the result. The extraction rules are
+# nominal, and the derates in the constraints cover the spread.
+extract_parasitics -for_timing -ext_model_file $views/IHP_rcx_patterns.rules
+set spef $stage_dir/routed.spef
+write_spef $spef
+foreach corner $load_corners {
+  read_spef -corner $corner $spef
+}
+
+proc read_mode {mode} {
+  global sdc_file
+  unset_case_analysis [all_inputs]
+  read_sdc [string map [list .func. .$mode.] $sdc_file]
+  set_propagated_clock [all_clocks]
+}
+proc summary {} {
+  set lines {}
+  foreach mode {shift func} {
+    read_mode $mode
+    lappend lines [format "%s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" $mode \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+      [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  }
+  return $lines
+}
+puts "eco: routed, [join [summary] "\neco: routed, "]"
+
+# Repair inside an incremental routing session, so that only the changed nets are routed again.
+# Shift comes first, where the hops between the rx and core trees are timed as one clock, and
+# the functional mode closes.
+global_route
+global_route -start_incremental
+read_mode shift
+repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down
+read_mode func
+repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down
+repair_timing -setup -setup_margin 0.0 -skip_size_down -skip_buffer_removal
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
+check_placement -verbose
+
+# Summary, on the estimates of the changed nets
+set lines [summary]
+set channel [open $stage_dir/summary.rpt w]
+puts $channel [join $lines \n]
+close $channel
+puts "eco: [join $lines "\neco: "]"
+
+write_def $stage_dir/eco.def
+puts "eco: wrote $stage_dir/eco.def"
