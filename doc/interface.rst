@@ -318,8 +318,13 @@ Hit for a full write queue                  The hit is dropped and counted in QU
 Resets
 ------
 
-``rst_n`` clears every register of both levels except the calibration SRAMs' contents,
-and every domain leaves reset two cycles of its own clock after ``rst_n`` rises. A lane's
+``rst_n`` clears every control register of both levels (state, counters, pointers, valid
+flags and the register file) and every domain leaves reset two cycles of its own clock after
+``rst_n`` rises. Data registers behind a valid flag (pipeline data, queue and buffer entries,
+record words) and the SRAMs' contents are not reset, so they hold unknown values until
+written, and no output shows them while its valid is low. In ``func`` the ``scan_out`` ports
+show the last flop of each chain, which can be such a data register, so they are unknown
+after reset and carry meaning only in ``shift``. A lane's
 ``cfg_core_in_reset`` stays high for six core cycles after ``rst_n`` rises, and its
 ``cfg_rx_in_reset`` until the rx domain's release has crossed back (about eight core
 cycles), so register accesses to a lane in those cycles are refused by the top.
