@@ -1,0 +1,33 @@
+# Equivalence of each level's last netlist with the RTL
+
+EQUIV_THREADS ?= 4
+EQUIV_DIR ?= $(B)/equiv
+EQUIV_NETLIST_bxa_lane ?= $(B)/bxa_lane/final/final.v
+EQUIV_NETLIST_bxa_top ?= $(B)/bxa_top/final/final.v
+
+# Clocks of each level
+equiv_clocks_bxa_lane := clk_core rx_clk scan_clk
+equiv_clocks_bxa_top := clk_core rx0_clk rx1_clk rx2_clk rx3_clk scan_clk
+
+# Each record FIFO of the top holds 1 + 4 * BANKS words, and the RTL reads x where the
+# read index passes the last word. The index never gets there after reset, but the proof
+# needs the top to let an x of the RTL take any value. The partition keeps the strict rule.
+equiv_golden_x_bxa_lane := free
+equiv_golden_x_bxa_top := dont_care
+
+# The partition is a box at the top, compared at its pins like the SRAMs
+equiv_boxes_bxa_top := bxa_lane
+
+define equiv_rules
+eqcheck-$(1): $$(EQUIV_NETLIST_$(1))
+	EQUIV_CLOCKS="$(equiv_clocks_$(1))" EQUIV_GOLDEN_X=$(equiv_golden_x_$(1)) \
+	  EQUIV_BOXES="$(equiv_boxes_$(1))" \
+	  bash tools/equiv/eqcheck.sh $(1) $$< $(EQUIV_DIR)/$(1) $(EQUIV_THREADS) $$($(1)_RTL)
+
+.PHONY: eqcheck-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+eqcheck: $(addprefix eqcheck-,$(LEVELS))
+.PHONY: eqcheck
