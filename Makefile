@@ -158,3 +158,4 @@ clean-%:
 
 # Top-level rules: the lane's views for the top
 -include flow/bxa_top/top.mk
+include tools/equiv.mk

@@ -24,9 +24,13 @@ set core_outside [at_mean_arrival clk_core]
 # Lane inputs from the PHY
 # The top gives these 2.2 ns after rxN_clk at its south pins. Its wire up to the partition's
 # pins, which lie straight above, and one buffer take 0.15 ns, so they arrive here at 2.35 ns.
+# They count from rx_clk at the pin, not from the registers' mean arrival, because the top
+# sees no register of this clock outside the partition and times the PHY's launch from its
+# own pin. The partition's rx tree then delays the capture by about 1 ns, and the partition
+# carries the hold delay at its own pins, where it has rows for it.
 set lane_inputs [get_ports {rx_data[*] rx_valid rx_lock}]
-set_input_delay {*}$rx_outside -max 2.35 $lane_inputs
-set_input_delay {*}$rx_outside -min 0.0 $lane_inputs
+set_input_delay -clock rx_clk -max 2.35 $lane_inputs
+set_input_delay -clock rx_clk -min 0.0 $lane_inputs
 
 # Strobe, register port and slot link from the top
 # The top drives these from registers in its north strip. Of the 6.037 ns left after setup

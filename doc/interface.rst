@@ -247,7 +247,7 @@ Top registers (``cfg_addr[15:12]`` = 0):
 ========= ============== ==== ===========================================================
 Address   Name           Acc  Content
 ========= ============== ==== ===========================================================
-0x0000    ID             RO   ``32'hB7A0_0104``: block code and ``BANKS`` in bits 3:0
+0x0000    ID             RO   ``32'hB7A0_0102``: block code and ``BANKS`` (2) in bits 3:0
 0x0001    LANE_RESET     RW   bits 3:0 rx soft reset of lanes 0 to 3; bits 11:8 core soft reset; reset 0
 0x0002    STATUS         RO   bits 3:0 lane rx domain in reset; bits 11:8 lane core domain in reset
 0x0003    BX_PRESET      RW   write: the next strobe starts crossing ``wdata[11:0]``; read: last crossing started

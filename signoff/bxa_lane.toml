@@ -19,6 +19,7 @@ sdc = ["constraints/bxa_lane.shift.sdc"]
 name = ["rx_data*", "rx_valid", "rx_lock"]
 modes = ["func"]
 input_ns = [0.0, 2.35]
+against = "pin"
 
 [[timing.port]]
 name = ["bx_*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "cfg_rx_reset", "cfg_core_reset", "slot_ready", "scan_in*"]
@@ -70,6 +71,11 @@ reason = "the Gray-coded elastic buffer write pointer, one bit change per word, 
 scheme = "synchroniser"
 from = ["*u_elastic_buffer.u_write.write_running*"]
 reason = "the write side's running flag, a level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_clocking.u_rx_request_sync.sync_out*"]
+reason = "the rx soft reset request as seen in the rx domain, echoed back into a two-flop synchronizer for the four-phase handshake"
 
 [[crossing]]
 scheme = "synchroniser"

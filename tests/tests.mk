@@ -37,8 +37,7 @@ scan-shift-negative:
 	fi
 	@echo "scan: every negative case failed as it must"
 
-# A negative reset case must make a functional control output unknown, not only scan_out,
-# because scan_out already shows unreset flops in the good netlist.
+# A negative reset case must make a functional control output unknown
 xcheck-negative:
 	@mkdir -p $(TESTS_OUT)/xcheck
 	@for run in "bxa_lane rst_unknown" "bxa_lane sync_unknown" "bxa_top sync_unknown"; do \

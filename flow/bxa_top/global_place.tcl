@@ -66,16 +66,36 @@ proc place_stage {patterns y} {
   }
   if {$count == 0} { error "global_place: no register matches $patterns" }
   puts [format "global_place: %d uplink registers placed from %.1f um up" $count [expr {$y / double($::dbu)}]]
+  return [expr {$row_y + $::row_height}]
 }
 
 # Place the uplink stages from the south end of the corridor to the strip, evenly spaced
 set stage_count [llength $uplink_stages]
 set stage_pitch [expr {($strip_register_y - $corridor_bottom) / double($stage_count)}]
 set index 0
+set stage_spans {}
 foreach patterns $uplink_stages {
   set y [expr {$corridor_bottom + int($index * $stage_pitch / (2 * $row_height)) * 2 * $row_height}]
-  place_stage $patterns $y
+  lappend stage_spans [list $y [place_stage $patterns $y]]
   incr index
+}
+
+# Cover the corridor between the stages with soft blockages, a band away from each. Without
+# them the placer filled the corridor with strip logic, and over a thousand nets then had to
+# cross its mouth, about two and a half times the tracks there. Buffers from repair may
+# still go in.
+set band [expr {round($corridor_band * $dbu)}]
+set corridor_top [[dict get $lane_boxes [lindex $names 1]] yMax]
+lappend stage_spans [list $corridor_top $corridor_top]
+for {set index 1} {$index < [llength $stage_spans]} {incr index} {
+  set bottom [expr {[lindex $stage_spans $index-1 1] + $band}]
+  set top [expr {[lindex $stage_spans $index 0] - $band}]
+  if {$top > $bottom} {
+    set blockage [odb::dbBlockage_create $block $corridor_left $bottom $corridor_right $top]
+    $blockage setSoft
+    puts [format "global_place: corridor kept free from %.1f to %.1f um" [expr {$bottom / double($dbu)}] \
+      [expr {$top / double($dbu)}]]
+  }
 }
 
 # Place each event SRAM's read data registers in the two rows below its keep-out, each under

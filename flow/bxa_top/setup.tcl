@@ -37,6 +37,9 @@ set north_pins {clk_core rst_n bx_strobe cfg_* scan_clk scan_mode scan_en scan_i
 
 # Placement
 set place_density 0.60
+set unbuffered_ports {rx*}
+# Keep general logic out of the corridor outside the uplink stages' bands
+set corridor_band 40.0
 
 # Scan: the top's eight chains are scan_in[47:40] and scan_out[47:40]
 set scan_clocks {clk_core 8}
@@ -69,7 +72,9 @@ set setup_margin 0.05
 set hold_margin 0.08
 
 # Routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The corridor's mouth carries about 550 nets north to south on Metal2, Metal4 and TopMetal1,
+# so the vertical layers keep lighter adjustments than in the partition
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Hold margin on the extracted wires, for the sign-off extraction's wider RC spread

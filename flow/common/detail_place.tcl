@@ -3,8 +3,23 @@
 source flow/$::env(LEVEL)/setup.tcl
 source flow/common/open.tcl
 
-# Put a buffer at every port, so that no port meets logic directly
+# Put a buffer at every port, so that no port meets logic directly. Ports wired straight to a
+# partition's pin are left out, because the partition buffers its own pins and the top has no
+# rows beside them.
+set direct_nets {}
+if {[info exists unbuffered_ports]} {
+  foreach pattern $unbuffered_ports {
+    foreach port [get_ports $pattern] {
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      $net setDoNotTouch 1
+      lappend direct_nets $net
+    }
+  }
+}
 buffer_ports -inputs -outputs
+foreach net $direct_nets {
+  $net setDoNotTouch 0
+}
 
 # Buffer long and heavy nets, scan_en among them, before the cells are legalized
 estimate_parasitics -placement

@@ -73,14 +73,11 @@ module xcheck_tb;
     .scan_out  (scan_out)
   );
 
-  // Collect the control outputs of the top
+  // Collect the control outputs of the top. scan_out is left out, because in func it shows the
+  // chains' last flops, data registers that no reset clears.
   function automatic void sample_controls();
     control_names = {"cfg_ack", "up0_valid", "up1_valid"};
     control_values = {cfg_ack, up0_valid, up1_valid};
-    for (int chain = 0; chain < 48; chain++) begin
-      control_names.push_back($sformatf("scan_out[%0d]", chain));
-      control_values.push_back(scan_out[chain]);
-    end
   endfunction
 
   // Count the data words whose bus holds X or Z while its valid is high
@@ -134,14 +131,10 @@ module xcheck_tb;
     .scan_out          (scan_out)
   );
 
-  // Collect the control outputs of the lane
+  // Collect the control outputs of the lane, scan_out left out as at the top
   function automatic void sample_controls();
     control_names = {"cfg_ack", "slot_valid", "cfg_rx_in_reset", "cfg_core_in_reset"};
     control_values = {cfg_ack, slot_valid, cfg_rx_in_reset, cfg_core_in_reset};
-    for (int chain = 0; chain < 10; chain++) begin
-      control_names.push_back($sformatf("scan_out[%0d]", chain));
-      control_values.push_back(scan_out[chain]);
-    end
   endfunction
 
   // Count the data words whose bus holds X or Z while its valid is high
