@@ -88,14 +88,14 @@ module bxa_tb;
     cycle++;
     sampled_ack = cfg_ack;
     sampled_rdata = cfg_rdata;
-    if (sampled_ack && !cfg_pending && rst_n && cycle > 20) report_error($sformatf("cfg_ack high with no access pending (cycle %0d)", cycle));
+    if (sampled_ack && !cfg_pending && rst_n && cycle > 20 && !scan_phase) report_error($sformatf("cfg_ack high with no access pending (cycle %0d)", cycle));
     if (sampled_ack) cfg_pending = 1'b0;
     if (bx_strobe) begin
       crossing++;
       plan_crossing(crossing);
       progress_report();
     end
-    for (int queue = 0; queue < 2; queue++) begin
+    for (int queue = 0; queue < 2 && !scan_phase; queue++) begin
       if (up_valid[queue] === 1'b1 && rst_n) take_uplink_word(queue, up_data[queue]);
       else if (up_valid[queue] !== 1'b0 && rst_n && cycle > 40) report_error($sformatf("up%0d_valid is unknown", queue));
     end

@@ -239,3 +239,44 @@
     check_bx_preset_phases(what);
     if (crossing_number[first] != (value & 4095)) report_error($sformatf("%s: crossing %0d numbered %0d", what, first, crossing_number[first]));
   endtask
+
+  // Make one access on the scan clock, sampling just after each edge
+  // An ack seen after a falling edge means that the port runs on the inverted scan clock.
+  task automatic scan_access(input bit write, input bit [15:0] address, input bit [31:0] data, output bit [31:0] read_data);
+    int edges = 0;
+    @(posedge scan_clk);
+    #1.0;
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    do begin
+      @(negedge scan_clk);
+      #1.0;
+      if (cfg_ack === 1'b1) report_error($sformatf("scan_mode access to %h: cfg_ack rose on a falling edge of scan_clk", address));
+      @(posedge scan_clk);
+      #1.0;
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < HANG_LIMIT);
+    read_data = cfg_rdata;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    if (cfg_ack !== 1'b1) begin
+      $display("ERROR: scan_mode access to %h not acknowledged within %0d scan clock cycles", address, HANG_LIMIT);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    access_count++;
+    if (edges > latency_limit(address)) report_error($sformatf("scan_mode access to %h took %0d scan clock cycles, limit %0d", address, edges, latency_limit(address)));
+
+    // Check that the ack lasts one cycle
+    @(posedge scan_clk);
+    #1.0;
+    if (cfg_ack !== 1'b0) report_error($sformatf("scan_mode access to %h: cfg_ack high for more than one cycle", address));
+  endtask
+
+  task automatic scan_expect(bit [15:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    scan_access(1'b0, address, 32'h0, data);
+    if (data !== expected) report_error($sformatf("%s: read %h from %h in scan_mode, expected %h", what, data, address, expected));
+  endtask

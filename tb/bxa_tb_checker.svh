@@ -270,7 +270,8 @@
       end
       default: begin
         if (late) report_error($sformatf("event %0d: lane %0d flagged late", number, lane));
-        if (flagged && !range_drop_near(k, lane)) report_error($sformatf("event %0d: lane %0d flagged", number, lane));
+        if (flagged && !drop_flag_near(k, lane) && !full_slot.exists(k * LANES + lane)) report_error($sformatf("event %0d: lane %0d flagged", number, lane));
+        if (!flagged && full_slot.exists(k * LANES + lane)) report_error($sformatf("event %0d: lane %0d not flagged after a hit was refused at a full slot", number, lane));
         exact = 1'b1;
       end
     endcase
@@ -305,9 +306,9 @@
     return frame + int'($ceil(lane_skew[lane])) - 10;
   endfunction
 
-  function automatic bit range_drop_near(int k, int lane);
-    for (int i = 0; i < range_drops[lane].size(); i++) begin
-      if (k >= flag_first(range_drops[lane][i], lane) && k <= flag_last(range_drops[lane][i], lane)) return 1'b1;
+  function automatic bit drop_flag_near(int k, int lane);
+    for (int i = 0; i < flag_drops[lane].size(); i++) begin
+      if (k >= flag_first(flag_drops[lane][i], lane) && k <= flag_last(flag_drops[lane][i], lane)) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -315,12 +316,12 @@
   // Check that every out-of-range hit flagged a record
   function automatic void check_range_flags();
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int i = 0; i < range_drops[lane].size(); i++) begin
+      for (int i = 0; i < flag_drops[lane].size(); i++) begin
         bit found = 1'b0;
-        for (int k = flag_first(range_drops[lane][i], lane); k <= flag_last(range_drops[lane][i], lane); k++) begin
+        for (int k = flag_first(flag_drops[lane][i], lane); k <= flag_last(flag_drops[lane][i], lane); k++) begin
           if (event_flagged.exists(k * LANES + lane) && event_flagged[k * LANES + lane]) found = 1'b1;
         end
-        if (!found && lane_mode(range_drops[lane][i], lane) == MODE_STRICT) report_error($sformatf("lane %0d: no record flagged the out-of-range hit of crossing %0d", lane, crossing_number[range_drops[lane][i]]));
+        if (!found && lane_mode(flag_drops[lane][i], lane) == MODE_STRICT) report_error($sformatf("lane %0d: no record flagged the out-of-range hit of crossing %0d", lane, crossing_number[flag_drops[lane][i]]));
       end
     end
   endfunction

@@ -20,6 +20,7 @@
   bit clocks_stopped = 1'b0;
   bit lane_lock [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
   bit no_idle [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit scan_phase = 1'b0;
 
   class Frame;
     int crossing;
@@ -117,7 +118,9 @@
 
   int generated [LANES] = '{0, 0, 0, 0};
   int range_expected [LANES] = '{0, 0, 0, 0};
-  int range_drops [LANES][$];
+  int slot_full_expected [LANES] = '{0, 0, 0, 0};
+  bit slot_full_allowed [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int flag_drops [LANES][$];
 
   function automatic Slot slot_of(int k, int lane);
     int key = k * LANES + lane;
@@ -234,6 +237,8 @@
     raw_hit_t chosen [$];
     raw_hit_t low [$];
     raw_hit_t high [$];
+    bit low_refused [$];
+    bit high_refused [$];
     int count;
     int order [$];
     int words;
@@ -264,17 +269,27 @@
     end
     while (forced_hits[lane].size() > 0) chosen.push_back(forced_hits[lane].pop_front());
 
-    // Keep every slot within eight hits per bank
+    // Keep every slot within eight hits per bank, unless a refused hit is wanted
     foreach (chosen[i]) begin
       int destination = expected_destination(lane, k, chosen[i]);
+      bit refused = 1'b0;
       if (destination >= 0) begin
         Slot slot = slot_of(destination, lane);
         int bank = bank_of(chosen[i].chip, chosen[i].pixel);
-        if (slot.per_bank[bank] >= 8) continue;
-        slot.per_bank[bank]++;
+        if (slot.per_bank[bank] >= 8) begin
+          if (!slot_full_allowed[lane]) continue;
+          refused = 1'b1;
+        end else begin
+          slot.per_bank[bank]++;
+        end
       end
-      if (chosen[i].chip[1]) high.push_back(chosen[i]);
-      else low.push_back(chosen[i]);
+      if (chosen[i].chip[1]) begin
+        high.push_back(chosen[i]);
+        high_refused.push_back(refused);
+      end else begin
+        low.push_back(chosen[i]);
+        low_refused.push_back(refused);
+      end
     end
 
     // Pack two records to a word
@@ -283,11 +298,26 @@
       bit [31:0] low_record = (word < low.size()) ? lane_record(low[word]) : 32'h0;
       bit [31:0] high_record = (word < high.size()) ? lane_record(high[word]) : 32'h0;
       frame.words.push_back({high_record, low_record});
-      if (word < low.size()) expect_hit(lane, k, low[word], full);
-      if (word < high.size()) expect_hit(lane, k, high[word], full);
+      if (word < low.size()) begin
+        if (low_refused[word]) expect_slot_full(lane, k, low[word]);
+        else expect_hit(lane, k, low[word], full);
+      end
+      if (word < high.size()) begin
+        if (high_refused[word]) expect_slot_full(lane, k, high[word]);
+        else expect_hit(lane, k, high[word], full);
+      end
     end
     if (words < 2 && random_chance(filler_chance)) frame.words.push_back({1'b0, 31'(random_word() & 32'h3FFF_FFFF), 1'b0, 31'(random_word())});
     lane_frames[lane].push_back(frame);
+  endfunction
+
+  // Count a hit that finds its slot's bank full, and flag the record of that slot
+  bit full_slot [int];
+
+  function automatic void expect_slot_full(int lane, int k, raw_hit_t hit);
+    generated[lane]++;
+    slot_full_expected[lane]++;
+    full_slot[expected_destination(lane, k, hit) * LANES + lane] = 1'b1;
   endfunction
 
   function automatic void expect_hit(int lane, int k, raw_hit_t hit, bit full);
@@ -297,7 +327,7 @@
     Slot slot;
     if (destination < 0) begin
       range_expected[lane]++;
-      range_drops[lane].push_back(k);
+      flag_drops[lane].push_back(k);
       return;
     end
     entry.chip = hit.chip;

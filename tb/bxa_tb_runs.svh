@@ -121,6 +121,7 @@
       return;
     end
     if (int'(range) != range_expected[lane]) report_error($sformatf("lane %0d RANGE %0d, expected %0d", lane, range, range_expected[lane]));
+    if (int'(slot_full) != slot_full_expected[lane]) report_error($sformatf("lane %0d SLOT_FULL %0d, expected %0d", lane, slot_full, slot_full_expected[lane]));
     unaccounted = generated[lane] - delivered[lane] - int'(unlocked + early + late + slot_full + queue_full + reused);
     if (unaccounted < 0) report_error($sformatf("lane %0d: delivered hits and drop counters exceed the hits sent by %0d", lane, -unaccounted));
     else if (unaccounted > lost_in_dropped[lane] + 8 * banks * int'(top_late)) report_error($sformatf("lane %0d: %0d hits neither delivered nor counted (%0d in dropped events, %0d late records)", lane, unaccounted, lost_in_dropped[lane], top_late));
@@ -405,12 +406,47 @@
     if (moves == 0) report_error("no buffer move in a full-period drift of four lanes");
   endtask
 
+  // Run the register port on the scan clock before the functional reset
+  // Every soft reset is requested here, and none may take effect, because scan_mode masks them.
+  task automatic scan_mode_phase();
+    bit [31:0] value;
+    scan_phase = 1'b1;
+    rst_n = 1'b0;
+    scan_mode = 1'b1;
+    repeat (3) @(posedge scan_clk);
+    #(13.0);
+    rst_n = 1'b1;
+    $display("bench: scan_mode set, rst_n released between scan clock edges");
+    scan_access(1'b0, REG_ID, 32'h0, value);
+    if (value[31:4] !== 28'hB7A0010) report_error($sformatf("ID reads %h in scan_mode", value));
+    scan_access(1'b1, REG_LANE_RESET, 32'h0000_0F0F, value);
+    repeat (24) @(posedge scan_clk);
+    scan_expect(REG_LANE_RESET, 32'h0000_0F0F, "LANE_RESET in scan_mode");
+    scan_expect(REG_STATUS, 32'h0, "STATUS with every soft reset requested in scan_mode");
+    for (int lane = 0; lane < LANES; lane++) begin
+      scan_access(1'b1, lane_address(lane, LANE_WINDOW), {6'h0, 10'(700 + lane), 6'h0, 10'(100 + lane)}, value);
+      scan_expect(lane_address(lane, LANE_WINDOW), {6'h0, 10'(700 + lane), 6'h0, 10'(100 + lane)}, $sformatf("lane %0d WINDOW in scan_mode", lane));
+    end
+    scan_expect(REG_REFUSED, 32'h0, "REFUSED in scan_mode");
+    scan_expect(REG_STATUS, 32'h0, "STATUS after lane accesses in scan_mode");
+    $display("bench: scan_mode checked, %0d accesses on the scan clock", access_count);
+
+    // Leave scan_mode under reset
+    #(7.0);
+    rst_n = 1'b0;
+    repeat (2) @(posedge scan_clk);
+    scan_mode = 1'b0;
+    scan_phase = 1'b0;
+    repeat (4) @(core_edge);
+  endtask
+
   // Reset everything in mid-traffic
   task automatic run_reset_global();
     int reset_at, preset_at;
     int events_before;
     int index [LANES];
     bit [31:0] value;
+    scan_mode_phase();
     bring_up();
     for (int lane = 0; lane < LANES; lane++) write_window(lane, 350, 620);
     start_traffic();
@@ -493,12 +529,47 @@
     if (flagged_events[lane] == flagged_before) report_error($sformatf("no event flagged lane %0d after its rx reset", lane));
   endtask
 
+  // Request an rx reset again while the previous one is still held
+  task automatic rx_reset_again(int lane);
+    int set_at, cleared_at;
+    int index;
+    bit [31:0] value;
+    lane_write(lane, LANE_RESTARTS, 32'h0);
+    index = add_disturbance(lane, crossing - 20, MAX_CROSSINGS - 1, MODE_SUBSET);
+    account_lane[lane] = 1'b0;
+    top_late_allowed = 1'b1;
+    $display("bench: rx soft reset of lane %0d at crossing %0d, dropped and raised again while held", lane, crossing);
+    reg_write(REG_LANE_RESET, 32'h1 << lane);
+    wait_status(32'h1 << lane, 1'b1, set_at);
+    wait_crossings(2);
+    reg_write(REG_LANE_RESET, 32'h0);
+    cfg_access_now(1'b1, REG_LANE_RESET, 32'h1 << lane, value);
+
+    // Check that the lane stays held through the second request
+    for (int poll = 0; poll < 12; poll++) begin
+      reg_read(REG_STATUS, value);
+      if (!value[lane]) begin
+        report_error($sformatf("lane %0d left rx reset with its request raised again (STATUS %h)", lane, value));
+        break;
+      end
+    end
+    reg_write(REG_LANE_RESET, 32'h0);
+    wait_status(32'h1 << lane, 1'b0, cleared_at);
+    $display("bench: lane %0d rx domain in reset from crossing %0d to %0d", lane, set_at, cleared_at);
+    end_disturbance(index, cleared_at + 12);
+    wait_crossings(60);
+    lane_read(lane, LANE_RESTARTS, value);
+    if (value == 0) report_error($sformatf("lane %0d RESTARTS did not count the restart after a repeated rx reset", lane));
+    report_latency(lane, "after a repeated rx reset");
+  endtask
+
   task automatic run_reset_rx();
     bring_up();
     start_traffic();
     wait_crossings(100);
     rx_reset(1);
     rx_reset(2);
+    rx_reset_again(3);
   endtask
 
   // Reset one lane's core domain in mid-traffic
@@ -518,6 +589,41 @@
     lane_read(lane, LANE_RESTARTS, value);
     if (value == 0) report_error("RESTARTS did not count the restart after core reset");
     if (flagged_events[lane] == 0) report_error("no event flagged the lane in core reset");
+    core_reset_again(1);
+  endtask
+
+  // Request a core reset again while the lane is leaving the previous one
+  task automatic core_reset_again(int lane);
+    int set_at, cleared_at;
+    int index;
+    bit [31:0] value;
+    index = add_disturbance(lane, crossing - 20, MAX_CROSSINGS - 1, MODE_SUBSET);
+    account_lane[lane] = 1'b0;
+    top_late_allowed = 1'b1;
+    $display("bench: core soft reset of lane %0d at crossing %0d, raised again as it is released", lane, crossing);
+    reg_write(REG_LANE_RESET, {20'h0, 4'h1 << lane, 8'h00});
+    wait_status({20'h0, 4'h1 << lane, 8'h00}, 1'b1, set_at);
+    wait_crossings(2);
+    reg_write(REG_LANE_RESET, 32'h0);
+    cfg_access_now(1'b1, REG_LANE_RESET, {20'h0, 4'h1 << lane, 8'h00}, value);
+
+    // Check that the lane stays held through the second request
+    for (int poll = 0; poll < 12; poll++) begin
+      reg_read(REG_STATUS, value);
+      if (!value[8 + lane]) begin
+        report_error($sformatf("lane %0d left core reset with its request raised again (STATUS %h)", lane, value));
+        break;
+      end
+    end
+    reg_write(REG_LANE_RESET, 32'h0);
+    wait_status({20'h0, 4'h1 << lane, 8'h00}, 1'b0, cleared_at);
+    $display("bench: lane %0d core domain in reset from crossing %0d to %0d", lane, set_at, cleared_at);
+    end_disturbance(index, cleared_at + 10);
+    resync_window(lane, 0, 0);
+    wait_crossings(60);
+    lane_read(lane, LANE_RESTARTS, value);
+    if (value == 0) report_error($sformatf("lane %0d RESTARTS did not count the restart after a repeated core reset", lane));
+    report_latency(lane, "after a repeated core reset");
   endtask
 
   // Access each lane while its core is in reset
@@ -662,6 +768,7 @@
     random_half[2] = 1;
     lane_rate[2] = 0.1;
     lane_rate[3] = 0.15;
+    for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = 0.5 + real'(random_below(450)) / 100.0;
     bring_up();
     lane_count[0] = (banks < 3) ? banks : 3;
 
@@ -708,7 +815,45 @@
       end
       pixel_group[0] = 1 - group;
     end
+    bank_bursts();
     wait_crossings(16);
+  endtask
+
+  // Fill two banks' slots of every lane, one of them past eight hits
+  // Each half of a word goes to its own bank, so a bank takes at most one hit per word and
+  // its queue never fills. The burst crossing itself is checked exactly. Its long records
+  // hold the builder far above the rated load, so the window table fills, the next windows
+  // are lost as dropped events, and the records behind the burst can be late.
+  task automatic bank_bursts();
+    for (int lane = 0; lane < LANES; lane++) lane_count[lane] = 0;
+    wait_crossings(12);
+    overload_allowed = 1'b1;
+    for (int low_bank = 0; low_bank < banks; low_bank += 2) begin
+      int high_bank = (low_bank + 1) % banks;
+      @(strobe_edge);
+      $display("bench: nine hits to bank %0d and eight to bank %0d of every lane for crossing %0d", low_bank, high_bank, crossing + 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot_full_allowed[lane] = 1'b1;
+        for (int i = 0; i < 9; i++) begin
+          int low_pixel = pixel_table[1][low_bank][i % pixel_table[1][low_bank].size()];
+          int high_pixel = pixel_table[3][high_bank][i % pixel_table[3][high_bank].size()];
+          forced_hits[lane].push_back('{2'd1, 8'(low_pixel), 10'(300 + random_below(500)), 9'(random_below(64))});
+          if (i < 8) forced_hits[lane].push_back('{2'd3, 8'(high_pixel), 10'(300 + random_below(500)), 9'(random_below(64))});
+        end
+        void'(add_disturbance(lane, crossing + 2, crossing + 26, MODE_SUBSET));
+      end
+      @(strobe_edge);
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot_full_allowed[lane] = 1'b0;
+        for (int i = 0; i < 3; i++) begin
+          int pixel = pixel_table[1][low_bank][i % pixel_table[1][low_bank].size()];
+          forced_hits[lane].push_back('{2'd1, 8'(pixel), 10'(300 + random_below(500)), 9'(random_below(64))});
+        end
+      end
+      top_late_allowed = 1'b1;
+      wait_crossings(26);
+    end
+    for (int lane = 0; lane < LANES; lane++) lane_count[lane] = -1;
   endtask
 
   // Stop one lane clock for a few cycles
