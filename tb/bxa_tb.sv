@@ -75,9 +75,17 @@ module bxa_tb;
   `include "bxa_tb_runs.svh"
 
   // Generate the core clock
+  // Wait for each edge at its exact time. A fixed half period of 3.1185 ns rounds to the
+  // 1 ps precision, and the 1 ps longer period shifted each rx clock's drift by 0.6 period.
   initial begin
+    real next_edge;
     void'($value$plusargs("period_ns=%f", period_ns));
-    while (!clocks_stopped) #(period_ns / 2.0) clk_core = ~clk_core;
+    next_edge = period_ns / 2.0;
+    while (!clocks_stopped) begin
+      #(next_edge - $realtime);
+      clk_core = ~clk_core;
+      next_edge += period_ns / 2.0;
+    end
   end
 
   // Toggle the scan clock
@@ -130,7 +138,7 @@ module bxa_tb;
         while (next_rise < rx_pause_until[lane] || next_rise <= $realtime) next_rise += step;
         #(next_rise - $realtime);
         rx_clk[lane] = 1'b1;
-        #(step / 2.0);
+        #(next_rise + step / 2.0 - $realtime);
         rx_clk[lane] = 1'b0;
         next_rise += step;
       end
