@@ -71,8 +71,11 @@
     "plusargs": [
       "+test=workload",
       "+test=drift",
+      "+test=reset_global",
       "+test=reset_rx",
-      "+test=reset_core"
+      "+test=reset_core",
+      "+test=calibration",
+      "+test=underflow"
     ]
   },
   "spec": "doc/specification.rst",
