@@ -178,10 +178,11 @@ Within a record the hits of bank 0 come first, then bank 1 and so on, each bank'
 in the order in which they were written to the bank. A hit goes to bank
 ``(chip * 256 + pixel) mod BANKS``.
 
-The ``dropped`` flag goes on the next record that the lane sends after the drop, whatever
-crossing the dropped hit belonged to, because a hit refused at its bank or at a full write
-queue is dropped after the records before it have left. The drop counters give the exact
-count.
+A hit refused because its slot already holds eight hits of that bank sets ``dropped`` on
+the record of that slot. Any other dropped hit sets the flag on the next record that the
+lane sends after the drop, whatever crossing the hit belonged to, because a hit refused at
+its bank or at a full write queue is dropped after the records before it have left. The
+drop counters give the exact count.
 
 Pileup tag. Where two or more hits of one slot and one bank share chip and pixel, each of
 them but the one nearest the in-time window is tagged. The distance of a hit is 0 when
