@@ -140,15 +140,14 @@ formal:
 
 .PHONY: ci formal sim-bench
 
-# Layout pictures of each placed level, committed under runs/pictures
+# Layout pictures of each routed level, from its GDS, committed under runs/pictures
 pictures: runs/pictures/bxa_lane.png runs/pictures/bxa_top.png
 
-runs/pictures/bxa_lane.png: PICTURE_WIDTH := 300
-runs/pictures/bxa_top.png: PICTURE_LEF := $(B)/bxa_lane/abstract/bxa_lane.lef
-runs/pictures/%.png: $(B)/%/detail_place/detail_place.def flow/common/picture.py
+runs/pictures/bxa_lane.png: PICTURE_WIDTH := 500
+runs/pictures/%.png: $(B)/%/final/final.gds flow/common/layout_picture.py
 	@mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_LEF="$(PICTURE_LEF)" PICTURE_WIDTH=$(or $(PICTURE_WIDTH),800) \
-	  klayout -zz -r flow/common/picture.py
+	PICTURE_GDS=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(or $(PICTURE_WIDTH),1200) \
+	  klayout -zz -r flow/common/layout_picture.py
 
 .PHONY: pictures
 

@@ -43,10 +43,11 @@ set_output_delay {*}$scan_outside -max 10.0 $functional_outputs
 set_output_delay {*}$scan_outside -min 0.0 $functional_outputs
 
 # Reset
-# In scan_mode rst_n drives every domain reset straight through the bypass muxes. It stays
-# asynchronous to scan_clk, so bound it and drop its hold check.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Hold rst_n at 1, because the tester releases it ahead of the first shift edge and keeps it
+# high while the chains shift. In scan_mode it drives every domain reset through the bypass
+# muxes, a tree across the whole die, which would otherwise be bounded as an asynchronous input
+# from a pin that never moves during shift. The functional mode bounds it to the synchronizers.
+set_case_analysis 1 [get_ports rst_n]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

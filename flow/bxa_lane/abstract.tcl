@@ -70,7 +70,17 @@ puts "abstract: $dropped set_driving_cell lines left out of $view_sdc"
 read_sdc $view_sdc
 
 # Extract a routed layout, and estimate a placed one
+# Keep the LEF's via resistances for extraction, which the platform's RC script overwrites
+set cut_resistances {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    dict set cut_resistances [$layer getName] [$layer getResistance]
+  }
+}
 source $views/setRC.tcl
+dict for {layer ohms} $cut_resistances {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -82,7 +92,9 @@ if {$routed} {
   set ::clock_tree_built 1
   read_sdc $view_sdc
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $views/IHP_rcx_patterns.rules
+  extract_parasitics -ext_model_file $views/IHP_rcx_patterns.rules
+  write_spef $view_dir/$view_name.spef
+  read_spef $view_dir/$view_name.spef
 } else {
   estimate_parasitics -placement
 }

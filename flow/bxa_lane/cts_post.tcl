@@ -40,7 +40,8 @@ set gap [expr {[mean_clock_arrival_of clk_core] - [mean_clock_arrival_of rx_clk]
 puts [format "cts_post: core tree %.3f ns after the rx tree" $gap]
 
 # Chain delay cells ahead of the mux pin until the shift clock reaches the rx flops within half
-# a cell of the core flops
+# a cell of the core flops. Keep them from timing repair, which takes them for buffers and
+# removes them.
 set delay_master [[ord::get_db] findMaster $shift_balance_cell]
 lassign [$scan_pin getAvgXY] found x y
 set chain 0
@@ -57,6 +58,9 @@ while {$gap - $added > $shift_balance_step / 2} {
   $scan_pin connect $net
   set added [expr {$added + $shift_balance_step}]
   incr chain
+}
+for {set index 0} {$index < $chain} {incr index} {
+  [$block findInst shift_balance_$index] setDoNotTouch 1
 }
 global_connect
 puts [format "cts_post: %d delay cells, about %.2f ns, on scan_clk into the rx mux" $chain $added]

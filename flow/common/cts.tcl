@@ -28,7 +28,7 @@ if {[file exists flow/$::env(LEVEL)/cts_post.tcl]} {
 set ::clock_tree_built 1
 proc read_mode {mode} {
   global sdc_file
-  unset_case_analysis [all_inputs]
+  clear_mode
   read_sdc [string map [list .func. .$mode.] $sdc_file]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement

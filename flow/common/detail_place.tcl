@@ -28,17 +28,16 @@ repair_design
 # Repair setup on the placed wires, ahead of the clock tree
 repair_timing -setup
 
-# Repair the shift mode on the same placement. Its constraints, read over the functional
-# ones, switch every test mux to scan_clk and bound rst_n through the reset bypass muxes to
+# Repair the shift mode on the same placement. Its constraints switch every test mux to scan_clk and bound rst_n through the reset bypass muxes to
 # every flop, a fan-out tree that the functional mode never times. Nothing may shrink or go
 # here, because the slack of the slow shift clock would undo the functional repair.
+clear_mode
 read_sdc [string map {.func. .shift.} $sdc_file]
 estimate_parasitics -placement
 repair_timing -setup -skip_size_down -skip_buffer_removal -skip_pin_swap
 
-# Read the functional constraints back, after clearing the shift mode's case analysis, and
-# mend what the shift repair cost
-unset_case_analysis [all_inputs]
+# Read the functional constraints back and mend what the shift repair cost
+clear_mode
 read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -skip_size_down -skip_buffer_removal -skip_pin_swap

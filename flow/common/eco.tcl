@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 
 # Extract the routed wires once and give both corners the result. The extraction rules are
 # nominal, and the derates in the constraints cover the spread.
-extract_parasitics -for_timing -ext_model_file $views/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $views/IHP_rcx_patterns.rules
 set spef $stage_dir/routed.spef
 write_spef $spef
 foreach corner $load_corners {
@@ -16,7 +16,7 @@ foreach corner $load_corners {
 
 proc read_mode {mode} {
   global sdc_file
-  unset_case_analysis [all_inputs]
+  clear_mode
   read_sdc [string map [list .func. .$mode.] $sdc_file]
   set_propagated_clock [all_clocks]
 }
@@ -41,7 +41,7 @@ read_mode shift
 repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down
 read_mode func
 repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down
-repair_timing -setup -setup_margin 0.0 -skip_size_down -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_buffer_removal
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer

@@ -17,14 +17,14 @@ puts "final: wrote $stage_dir/final.def and $stage_dir/final.v"
 
 # Extract the routed wires and time both modes at both corners
 set ::clock_tree_built 1
-extract_parasitics -for_timing -ext_model_file $views/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $views/IHP_rcx_patterns.rules
 write_spef $stage_dir/final.spef
 foreach corner $load_corners {
   read_spef -corner $corner $stage_dir/final.spef
 }
 set lines {}
 foreach mode {shift func} {
-  unset_case_analysis [all_inputs]
+  clear_mode
   read_sdc [string map [list .func. .$mode.] $sdc_file]
   set_propagated_clock [all_clocks]
   foreach corner $load_corners {

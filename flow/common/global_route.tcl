@@ -16,7 +16,7 @@ global_route -congestion_report_file $stage_dir/congestion.rpt
 # Repair timing on the routed wires, in both modes as after the clock tree
 proc read_mode {mode} {
   global sdc_file
-  unset_case_analysis [all_inputs]
+  clear_mode
   read_sdc [string map [list .func. .$mode.] $sdc_file]
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing

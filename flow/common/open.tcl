@@ -64,7 +64,20 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 
 read_sdc $sdc_file
+
+# Wire estimates. The platform's RC script also writes its via values, in kilohms, onto the
+# technology's cut layers, where the extractor reads them in ohms. Put the LEF's values back,
+# or every extracted via is a thousandth of its resistance.
+set cut_resistances {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    dict set cut_resistances [$layer getName] [$layer getResistance]
+  }
+}
 source $views/setRC.tcl
+dict for {layer ohms} $cut_resistances {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set_dont_use $dont_use_cells
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -73,3 +86,10 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 set block [ord::get_db_block]
 set stage_dir $::env(STAGE_DIR)
 set stage $::env(STAGE)
+
+# Constraints of one mode. Exceptions on registers from another mode's file stay in the session
+# until they are taken back, so clear them and the case analysis first.
+proc clear_mode {} {
+  unset_case_analysis [all_inputs]
+  unset_path_exceptions -from [all_registers]
+}

@@ -41,7 +41,8 @@ puts $channel [join $lines \n]
 close $channel
 puts [join [lrange $lines 0 12] \n]
 
-# Shift mode, with its constraints read over the functional ones
+# Shift mode
+clear_mode
 read_sdc [string map {.func. .shift.} $sdc_file]
 set shift_summary [format "shift: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
@@ -50,7 +51,7 @@ puts "place_timing: $shift_summary"
 set channel [open $report a]
 puts $channel "# $shift_summary"
 close $channel
-unset_case_analysis [all_inputs]
+clear_mode
 read_sdc $sdc_file
 
 # Full paths of the worst endpoints
