@@ -94,7 +94,19 @@ if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $views/IHP_rcx_patterns.rules
   write_spef $view_dir/$view_name.spef
-  read_spef $view_dir/$view_name.spef
+
+  # Scale the nominal capacitance to this corner's, as the flow's stages do
+  set scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+  set channel [open $view_dir/$view_name.spef r]
+  set text [read $channel]
+  close $channel
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "abstract: no capacitance unit line of 1 PF in $view_dir/$view_name.spef"
+  }
+  set channel [open $view_dir/$view_name.$corner.spef w]
+  puts -nonewline $channel $text
+  close $channel
+  read_spef $view_dir/$view_name.$corner.spef
 } else {
   estimate_parasitics -placement
 }

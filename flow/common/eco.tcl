@@ -5,14 +5,11 @@ set load_corners {slow fast}
 source flow/common/open.tcl
 set ::clock_tree_built 1
 
-# Extract the routed wires once and give both corners the result. The extraction rules are
-# nominal, and the derates in the constraints cover the spread.
+# Extract the routed wires once, and give each corner its scaled copy
 extract_parasitics -ext_model_file $views/IHP_rcx_patterns.rules
 set spef $stage_dir/routed.spef
 write_spef $spef
-foreach corner $load_corners {
-  read_spef -corner $corner $spef
-}
+read_corner_parasitics $spef
 
 proc read_mode {mode} {
   global sdc_file

@@ -19,9 +19,7 @@ puts "final: wrote $stage_dir/final.def and $stage_dir/final.v"
 set ::clock_tree_built 1
 extract_parasitics -ext_model_file $views/IHP_rcx_patterns.rules
 write_spef $stage_dir/final.spef
-foreach corner $load_corners {
-  read_spef -corner $corner $stage_dir/final.spef
-}
+read_corner_parasitics $stage_dir/final.spef
 set lines {}
 foreach mode {shift func} {
   clear_mode

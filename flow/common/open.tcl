@@ -93,3 +93,26 @@ proc clear_mode {} {
   unset_case_analysis [all_inputs]
   unset_path_exceptions -from [all_registers]
 }
+
+# Parasitics of each loaded corner from one extraction. The extractor gives the rules' nominal
+# capacitance, and the slow and fast corners take the rules' maximum and minimum, about 11%
+# either side, so each corner reads a copy whose capacitance unit is scaled.
+set corner_capacitance {slow 1.11 typ 1.0 fast 0.89}
+proc read_corner_parasitics {spef} {
+  global load_corners corner_capacitance
+  set channel [open $spef r]
+  set text [read $channel]
+  close $channel
+  foreach corner $load_corners {
+    set scale [dict get $corner_capacitance $corner]
+    set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]
+    if {$count != 1} {
+      error "open: no capacitance unit line of 1 PF in $spef"
+    }
+    set copy [file rootname $spef].$corner.spef
+    set channel [open $copy w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $copy
+  }
+}

@@ -6,17 +6,19 @@ SIGNOFF_DIR ?= $(B)/signoff
 # Routed layouts with their slow-corner parasitics, as sign-off writes them. Set a SPEF
 # variable empty to estimate the parasitics from placement before routing.
 TARGETS_DEF_bxa_lane ?= $(SIGNOFF_DIR)/bxa_lane/layout/final.def
-TARGETS_SPEF_bxa_lane ?= $(SIGNOFF_DIR)/bxa_lane/parasitics/slow.spef
+TARGETS_SPEF_bxa_lane ?= $(SIGNOFF_DIR)/bxa_lane/parasitics/slow_1p08V_125C.spef
 TARGETS_DEF_bxa_top ?= $(SIGNOFF_DIR)/bxa_top/layout/final.def
-TARGETS_SPEF_bxa_top ?= $(SIGNOFF_DIR)/bxa_top/parasitics/slow.spef
+TARGETS_SPEF_bxa_top ?= $(SIGNOFF_DIR)/bxa_top/parasitics/slow_1p08V_125C.spef
 
 # Netlists and parasitics of both levels for flat timing, as sign-off writes them
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
+spef_corner_slow := slow_1p08V_125C
+spef_corner_fast := fast_1p32V_m40C
 FLAT_TOP_NETLIST ?= $(SIGNOFF_DIR)/bxa_top/layout/final.v
 FLAT_LANE_NETLIST ?= $(SIGNOFF_DIR)/bxa_lane/layout/final.v
-$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_TOP_SPEF_$(corner) ?= $(SIGNOFF_DIR)/bxa_top/parasitics/$(corner).spef))
-$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_LANE_SPEF_$(corner) ?= $(SIGNOFF_DIR)/bxa_lane/parasitics/$(corner).spef))
+$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_TOP_SPEF_$(corner) ?= $$(SIGNOFF_DIR)/bxa_top/parasitics/$(spef_corner_$(corner)).spef))
+$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_LANE_SPEF_$(corner) ?= $$(SIGNOFF_DIR)/bxa_lane/parasitics/$(spef_corner_$(corner)).spef))
 
 # Drivers allowed without parasitics. Extracted parasitics cover every driver.
 FLAT_UNANNOTATED ?= 0
