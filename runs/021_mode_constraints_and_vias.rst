@@ -35,3 +35,21 @@ At the top, shift held a bound of 5 ns from ``rst_n`` through the reset bypass m
 every flop, a tree across the whole die that reached -0.687 ns. The tester holds ``rst_n``
 high while the chains shift, so the top's shift constraints now hold it at 1 by case
 analysis. The functional mode still bounds it at 5 ns to the synchronizers.
+
+The routed top then passed its own report at +0.041 ns but failed the command's slow corner
+at -0.258 ns on 73 endpoints (``g_record[0].u_record_fifo.sample_data[29]`` into
+``u_reg_decode.counter_increment[4][0]``, with a 1.59 ns stage on a long wire). The command
+times the slow corner with the rules' maximum capacitance and the fast one with the minimum,
+about 11% either side of the nominal that the extractor writes. The routed repair, the final
+report and the partition's views now read a copy of the extraction for each corner with its
+capacitance unit scaled by 1.11 or 0.89.
+
+================================= ============ ============
+Sign-off ``slack`` on the top     Before       After
+================================= ============ ============
+Setup WNS (ns)                    -0.258       +0.064
+Hold WNS (ns)                                  +0.083
+Flow's own setup WNS (ns)         +0.041       +0.040
+================================= ============ ============
+
+Both levels were then rebuilt from these scripts for the sign-off runs of record 022.

@@ -61,6 +61,7 @@ switch $level.$mode {
     lassign [gray_bus "write pointer" ""] spread delay
     judge gray_spread $spread ns
     judge gray_delay $delay ns
+    judge gray_bus_count 4 buses "one write pointer in each of the four partitions"
   }
 
   bxa_lane.shift {

@@ -11,6 +11,7 @@ set target_limits {
   channel_width         {max 50.0}
   gray_spread           {max 1.0}
   gray_delay            {max 5.0}
+  gray_bus_count        {min 8}
   flat_setup            {min 0.0}
   flat_hold             {min 0.0}
 }
