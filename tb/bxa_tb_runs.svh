@@ -816,6 +816,7 @@
       pixel_group[0] = 1 - group;
     end
     bank_bursts();
+    queue_bursts();
     wait_crossings(16);
   endtask
 
@@ -853,6 +854,28 @@
       top_late_allowed = 1'b1;
       wait_crossings(26);
     end
+    for (int lane = 0; lane < LANES; lane++) lane_count[lane] = -1;
+  endtask
+
+  // Send three words with both halves for one bank, one lane and bank at a time
+  // Two hits a cycle enter the bank's write queue and one leaves, so the queue reaches four
+  // hits and then shifts while full.
+  task automatic queue_bursts();
+    for (int lane = 0; lane < LANES; lane++) lane_count[lane] = 0;
+    wait_crossings(4);
+    for (int bank = 0; bank < banks; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        @(strobe_edge);
+        $display("bench: three words with both halves for bank %0d of lane %0d, crossing %0d", bank, lane, crossing + 1);
+        for (int i = 0; i < 3; i++) begin
+          int low_pixel = pixel_table[1][bank][i % pixel_table[1][bank].size()];
+          int high_pixel = pixel_table[3][bank][i % pixel_table[3][bank].size()];
+          forced_hits[lane].push_back('{2'd1, 8'(low_pixel), 10'(300 + random_below(500)), 9'(random_below(64))});
+          forced_hits[lane].push_back('{2'd3, 8'(high_pixel), 10'(300 + random_below(500)), 9'(random_below(64))});
+        end
+      end
+    end
+    wait_crossings(4);
     for (int lane = 0; lane < LANES; lane++) lane_count[lane] = -1;
   endtask
 
