@@ -119,6 +119,8 @@
   int generated [LANES] = '{0, 0, 0, 0};
   int range_expected [LANES] = '{0, 0, 0, 0};
   int slot_full_expected [LANES] = '{0, 0, 0, 0};
+  int queue_full_expected [LANES] = '{0, 0, 0, 0};
+  int overflow_word [LANES] = '{-1, -1, -1, -1};
   bit slot_full_allowed [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int flag_drops [LANES][$];
 
@@ -304,9 +306,11 @@
       end
       if (word < high.size()) begin
         if (high_refused[word]) expect_slot_full(lane, k, high[word]);
+        else if (word == overflow_word[lane]) expect_queue_full(lane, k);
         else expect_hit(lane, k, high[word], full);
       end
     end
+    overflow_word[lane] = -1;
     if (words < 2 && random_chance(filler_chance)) frame.words.push_back({1'b0, 31'(random_word() & 32'h3FFF_FFFF), 1'b0, 31'(random_word())});
     lane_frames[lane].push_back(frame);
   endfunction
@@ -318,6 +322,13 @@
     generated[lane]++;
     slot_full_expected[lane]++;
     full_slot[expected_destination(lane, k, hit) * LANES + lane] = 1'b1;
+  endfunction
+
+  // Count a hit that finds its bank's write queue full, and flag the next record
+  function automatic void expect_queue_full(int lane, int k);
+    generated[lane]++;
+    queue_full_expected[lane]++;
+    flag_drops[lane].push_back(k);
   endfunction
 
   function automatic void expect_hit(int lane, int k, raw_hit_t hit, bit full);

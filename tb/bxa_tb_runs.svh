@@ -122,6 +122,7 @@
     end
     if (int'(range) != range_expected[lane]) report_error($sformatf("lane %0d RANGE %0d, expected %0d", lane, range, range_expected[lane]));
     if (int'(slot_full) != slot_full_expected[lane]) report_error($sformatf("lane %0d SLOT_FULL %0d, expected %0d", lane, slot_full, slot_full_expected[lane]));
+    if (int'(queue_full) != queue_full_expected[lane]) report_error($sformatf("lane %0d QUEUE_FULL %0d, expected %0d", lane, queue_full, queue_full_expected[lane]));
     unaccounted = generated[lane] - delivered[lane] - int'(unlocked + early + late + slot_full + queue_full + reused);
     if (unaccounted < 0) report_error($sformatf("lane %0d: delivered hits and drop counters exceed the hits sent by %0d", lane, -unaccounted));
     else if (unaccounted > lost_in_dropped[lane] + 8 * banks * int'(top_late)) report_error($sformatf("lane %0d: %0d hits neither delivered nor counted (%0d in dropped events, %0d late records)", lane, unaccounted, lost_in_dropped[lane], top_late));
@@ -857,17 +858,18 @@
     for (int lane = 0; lane < LANES; lane++) lane_count[lane] = -1;
   endtask
 
-  // Send three words with both halves for one bank, one lane and bank at a time
-  // Two hits a cycle enter the bank's write queue and one leaves, so the queue reaches four
-  // hits and then shifts while full.
+  // Send four words with both halves for one bank, one lane and bank at a time
+  // Two hits a cycle enter the bank's write queue and one leaves, so the queue holds four
+  // hits after the third word and the high half of the fourth finds it full.
   task automatic queue_bursts();
     for (int lane = 0; lane < LANES; lane++) lane_count[lane] = 0;
     wait_crossings(4);
     for (int bank = 0; bank < banks; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         @(strobe_edge);
-        $display("bench: three words with both halves for bank %0d of lane %0d, crossing %0d", bank, lane, crossing + 1);
-        for (int i = 0; i < 3; i++) begin
+        $display("bench: four words with both halves for bank %0d of lane %0d, crossing %0d", bank, lane, crossing + 1);
+        overflow_word[lane] = 3;
+        for (int i = 0; i < 4; i++) begin
           int low_pixel = pixel_table[1][bank][i % pixel_table[1][bank].size()];
           int high_pixel = pixel_table[3][bank][i % pixel_table[3][bank].size()];
           forced_hits[lane].push_back('{2'd1, 8'(low_pixel), 10'(300 + random_below(500)), 9'(random_below(64))});
