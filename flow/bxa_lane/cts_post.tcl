@@ -4,20 +4,6 @@
 # the PHY's sake, reaches its flops well before the core tree. Delay scan_clk on its way into
 # the rx mux alone, so that the two trees meet in shift and the functional rx clock keeps its
 # short insertion.
-proc mean_clock_arrival_of {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-    set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
-# A delay cell takes about 0.58 ns at the slow corner with a light load
-set shift_balance_cell sg13g2_dlygate4sd3_1
-set shift_balance_step 0.58
 
 # Find the rx mux and its scan_clk input
 set rx_net [[$block findBTerm rx_clk] getNet]

@@ -68,6 +68,9 @@ read_lef $partition_views/$partition_master.lef
 # Clock tree and repair
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# A delay cell for the shift balance takes about 0.58 ns at the slow corner with a light load
+set shift_balance_cell sg13g2_dlygate4sd3_1
+set shift_balance_step 0.58
 set setup_margin 0.05
 set hold_margin 0.08
 

@@ -116,3 +116,16 @@ proc read_corner_parasitics {spef} {
     read_spef -corner $corner $copy
   }
 }
+
+# Mean late clock arrival at a clock's registers, macros aside. With two corners loaded the
+# late arrival is the slow corner's.
+proc mean_clock_arrival_of {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}

@@ -1,0 +1,81 @@
+# Top's additions on the global routes
+
+# Shift clock balance with the partitions
+# In shift, scan_clk reaches each partition's registers through the partition's own test
+# clock mux and tree, which its shift view gives as the clock tree path from its scan_clk
+# pin, while the top's registers hang on the top's mux after a short path. Delay scan_clk into
+# the top's mux alone, so that the top's registers meet the partitions' in shift and the
+# paths between them keep their hold.
+proc partition_shift_insertion {lib_file} {
+  set channel [open $lib_file r]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("scan_clk")} $text]
+  set tree [string first max_clock_tree_path $text $start]
+  if {$start < 0 || $tree < 0 || ![regexp -start $tree {values\("([0-9.]+)} $text -> insertion]} {
+    error "global_route_post: no clock tree path of scan_clk in $lib_file"
+  }
+  return $insertion
+}
+set partition_insertion [partition_shift_insertion $partition_views/${partition_master}_shift_slow.lib]
+
+# Measure both sides in shift on the global routes, at the slow corner
+read_mode shift
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  set pin [get_pins [$inst getName]/scan_clk]
+  set total [expr {$total + [get_property $pin arrival_max_rise] + $partition_insertion}]
+  incr count
+}
+set partition_arrival [expr {$total / $count}]
+set top_arrival [mean_clock_arrival_of scan_clk]
+set shift_gap [expr {$partition_arrival - $top_arrival}]
+puts [format "global_route_post: in shift the partitions' registers see scan_clk at %.3f ns (%.3f ns inside), the top's at %.3f ns" \
+  $partition_arrival $partition_insertion $top_arrival]
+
+# Find the top's test clock mux and its scan_clk input, behind the port's buffers
+set nets [list [[$block findBTerm scan_clk] getNet]]
+set scan_pin ""
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set master [[[$load getInst] getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      set scan_pin $load
+    } elseif {[string match sg13g2_buf_* $master]} {
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+      }
+    }
+  }
+}
+if {$scan_pin eq ""} {
+  error "global_route_post: no test clock mux on scan_clk"
+}
+
+# Chain delay cells ahead of the mux pin, kept from repair
+set delay_master [[ord::get_db] findMaster $shift_balance_cell]
+lassign [$scan_pin getAvgXY] found x y
+set chain 0
+while {$shift_gap - $chain * $shift_balance_step > $shift_balance_step / 2} {
+  set source_net [$scan_pin getNet]
+  set cell [odb::dbInst_create $block $delay_master "shift_balance_$chain"]
+  set net [odb::dbNet_create $block "shift_balance_net_$chain"]
+  $cell setLocation [expr {round($x)}] [expr {round($y)}]
+  $cell setPlacementStatus PLACED
+  $scan_pin disconnect
+  [$cell findITerm A] connect $source_net
+  [$cell findITerm X] connect $net
+  $scan_pin connect $net
+  incr chain
+}
+for {set index 0} {$index < $chain} {incr index} {
+  [$block findInst shift_balance_$index] setDoNotTouch 1
+}
+global_connect
+read_mode func
+puts [format "global_route_post: %d delay cells, about %.2f ns, on scan_clk into the top's mux" $chain \
+  [expr {$chain * $shift_balance_step}]]
