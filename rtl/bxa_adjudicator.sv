@@ -213,10 +213,14 @@ module bxa_adjudicator (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only once reset has acted, because the state before it is arbitrary
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   // Check the record handshake
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(entry_valid && transfer));
       assert (!(entry_valid && work_done));
       assert (!(record_done && work_done && !transfer));
@@ -226,5 +230,6 @@ module bxa_adjudicator (
       assert (!record_release || record_valid);
     end
   end
+`endif
 
 endmodule

@@ -226,10 +226,16 @@ module bxa_elastic_read (
     endcase
   end
 
+`ifndef SYNTHESIS
+  // Check only once reset has acted, because the state before it is arbitrary
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   // Check that only entries known to be written are read
-  always_ff @(posedge clk) begin
-    assert (!read_enable || in_window);
+  always @(posedge clk) begin
+    if (checks_armed) assert (!read_enable || in_window);
   end
+`endif
 
   // Count the cycles since the reload
   always_ff @(posedge clk or negedge rst_n) begin

@@ -158,13 +158,19 @@ module bxa_event_queue (
   assign event_written  = header_commit;
   assign events_dropped = {1'b0, header_drop} + {1'b0, window_lost};
 
+`ifndef SYNTHESIS
+  // Check only once reset has acted, because the state before it is arbitrary
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   // Check the fill counts against the pointers
   always_comb begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (write_fill == 9'(write_pointer - read_pointer));
       assert (commit_fill == 9'(commit_pointer - read_pointer));
     end
   end
+`endif
 
   // Address the SRAM and add the queue's overload bit to an event header
   always_comb begin

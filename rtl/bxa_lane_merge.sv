@@ -281,13 +281,18 @@ module bxa_lane_merge #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only once reset has acted, because the state before it is arbitrary
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   // Check the record order
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!record_release || inflight_count != 4'd0);
       assert (!word_push || inflight_count != 4'd0);
     end
   end
+`endif
 
 endmodule

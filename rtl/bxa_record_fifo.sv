@@ -219,13 +219,19 @@ module bxa_record_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only once reset has acted, because the state before it is arbitrary
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   // Check the framing invariants
   always_comb begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!pop || head_available);
       assert (!word_taken || (stored != COUNT_WIDTH'(DEPTH)));
       assert (!abort || (visible + open_words <= stored));
     end
   end
+`endif
 
 endmodule

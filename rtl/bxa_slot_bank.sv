@@ -293,14 +293,19 @@ module bxa_slot_bank (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only once reset has acted, because the state before it is arbitrary
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   // Check the grant
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(grant_read && grant_write));
       assert (engine_issued <= engine_total);
       assert (!(stream_start && abort));
     end
   end
+`endif
 
 endmodule

@@ -61,10 +61,16 @@ module bxa_walk_pipe (
   assign sram_write   = !lookup && cal_write;
   assign sram_address = lookup ? {lookup_chip[0], lookup_pixel[7:1]} : cal_address;
 
+`ifndef SYNTHESIS
+  // Check only once reset has acted, because the state before it is arbitrary
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   // Check that a calibration access never meets a hit
-  always_ff @(posedge clk) begin
-    assert (!(lookup_valid && cal_enable));
+  always @(posedge clk) begin
+    if (checks_armed) assert (!(lookup_valid && cal_enable));
   end
+`endif
 
   bxa_sram_256x64 u_calibration (
     .clk        (clk),

@@ -59,13 +59,18 @@ module bxa_write_queue (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only once reset has acted, because the state before it is arbitrary
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   // Check the queue bounds
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (count <= 3'(DEPTH));
       assert (!pop || count != 3'd0);
     end
   end
+`endif
 
 endmodule
