@@ -818,6 +818,7 @@
     end
     bank_bursts();
     queue_bursts();
+    slot_sweep();
     wait_crossings(16);
   endtask
 
@@ -874,6 +875,33 @@
           int high_pixel = pixel_table[3][bank][i % pixel_table[3][bank].size()];
           forced_hits[lane].push_back('{2'd1, 8'(low_pixel), 10'(300 + random_below(500)), 9'(random_below(64))});
           forced_hits[lane].push_back('{2'd3, 8'(high_pixel), 10'(300 + random_below(500)), 9'(random_below(64))});
+        end
+      end
+    end
+    wait_crossings(4);
+    for (int lane = 0; lane < LANES; lane++) lane_count[lane] = -1;
+  endtask
+
+  // Put four hits into two banks of every slot number, one lane at a time
+  // Each slot has its own count and flags, so a burst in one slot leaves the other 31 untried.
+  // A burst every fifth crossing stays below the lane rate and reaches all 32 slot numbers
+  // in 160 crossings.
+  task automatic slot_sweep();
+    int high_bank = 1 % banks;
+    for (int lane = 0; lane < LANES; lane++) lane_count[lane] = 0;
+    wait_crossings(24);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("bench: four hits to bank 0 and four to bank %0d of lane %0d in every fifth crossing from %0d", high_bank, lane, crossing + 1);
+      for (int step = 0; step < 160; step++) begin
+        @(strobe_edge);
+        if (step % 5 != 0) continue;
+        for (int i = 0; i < 4; i++) begin
+          int low_chip = i / 2;
+          int high_chip = 2 + i / 2;
+          int low_pixel = pixel_table[low_chip][0][i % pixel_table[low_chip][0].size()];
+          int high_pixel = pixel_table[high_chip][high_bank][i % pixel_table[high_chip][high_bank].size()];
+          forced_hits[lane].push_back('{2'(low_chip), 8'(low_pixel), 10'(300 + random_below(500)), 9'(random_below(64))});
+          forced_hits[lane].push_back('{2'(high_chip), 8'(high_pixel), 10'(300 + random_below(500)), 9'(random_below(64))});
         end
       end
     end
