@@ -124,11 +124,15 @@ signoff: bxa_lane bxa_top
 	signoff run signoff/bxa_lane.toml -j 4 --out $(B)/signoff/bxa_lane
 	signoff run signoff/bxa_top.toml -j 4 --out $(B)/signoff/bxa_top
 	$(MAKE) own-checks
+	$(MAKE) own-negative
 
 own-checks: scan-shift-bxa_lane scan-shift-bxa_top xcheck-bxa_lane xcheck-bxa_top latency \
   targets-bxa_lane targets-bxa_top flat-timing
 
-.PHONY: ci ci-function ci-bxa_lane ci-bxa_top signoff own-checks
+# Each own script, seen to fail on a damaged input
+own-negative: scan-shift-negative xcheck-negative latency-negative targets-negative
+
+.PHONY: ci ci-function ci-bxa_lane ci-bxa_top signoff own-checks own-negative
 
 # Every testbench run in the four-state simulator, outside CI
 sim-bench:

@@ -42,6 +42,18 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_buffe
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
+
+# Repair the antennas of the detailed routes. Global routing leaves some long wires to bridges
+# that the detailed router does not make, so those routes come out above the ratio.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  global_route -start_incremental
+  repair_antennas $antenna_diode -ratio_margin 10
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
+  puts "eco: $antenna_nets nets above the antenna ratio repaired, [check_antennas] left"
+}
 check_placement -verbose
 
 # Summary, on the estimates of the changed nets

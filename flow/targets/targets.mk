@@ -59,3 +59,15 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing,$(mode),$(corner)))))
 
 .PHONY: targets-bxa_lane targets-bxa_top flat-timing
+
+# A tightened limit must fail each script
+targets-negative:
+	@if $(MAKE) --no-print-directory targets-bxa_lane-func TARGET_LIMIT_gray_spread=0.05; then \
+	  echo "targets: a gray_spread limit of 0.05 ns was not caught"; exit 1; fi
+	@if $(MAKE) --no-print-directory targets-bxa_top-func TARGET_LIMIT_channel_width=40; then \
+	  echo "targets: a channel_width limit of 40 um was not caught"; exit 1; fi
+	@if $(MAKE) --no-print-directory flat-timing-func-slow TARGET_LIMIT_clock_skew_block=0.01; then \
+	  echo "targets: a clock_skew_block limit of 0.01 ns was not caught"; exit 1; fi
+	@echo "targets: every tightened limit failed as it must"
+
+.PHONY: targets-negative
