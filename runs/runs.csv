@@ -19,3 +19,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 017,2026-12-22,bxa_lane,detail_place,-0.036,-0.846,-0.541,,,
 017,2026-12-22,bxa_top,detail_place,0.038,0.000,-0.058,,,
 018,2026-12-22,bxa_top,mutants,,,,,,
+020,2026-12-22,bxa_top,mutants,,,,,,
+020,2026-12-22,bxa_lane,mutants,,,,,,
+020,2026-12-22,bxa_lane,gatesim,,,,,,
