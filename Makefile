@@ -85,6 +85,10 @@ $(B)/%/final/final.gds: $(B)/%/final/final.def flow/common/gds.py
 	GDS_DEF=$< GDS_OUT=$@ GDS_DESIGN=$* GDS_LEF="$(gds_lef_$*)" GDS_IN="$(gds_in_$*)" \
 	  klayout -zz -r flow/common/gds.py 2>&1 | tee $(@D)/gds.log
 
+# The final stage writes each level's netlist beside its DEF
+$(B)/bxa_lane/final/final.v $(B)/bxa_top/final/final.v: $(B)/%/final/final.v: $(B)/%/final/final.def
+	@test -f $@
+
 # Floorplan and scan targets of each placed level
 check-floorplan: check-floorplan-bxa_lane check-floorplan-bxa_top
 

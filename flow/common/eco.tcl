@@ -39,6 +39,10 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down
 read_mode func
 repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down
 repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_buffer_removal
+
+# Mend slew and load after the hold repair, whose delay cells drive weakly and can sit far
+# from a macro pin
+repair_design
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
