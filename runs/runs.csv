@@ -19,6 +19,11 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 017,2026-12-22,bxa_lane,detail_place,-0.036,-0.846,-0.541,,,
 017,2026-12-22,bxa_top,detail_place,0.038,0.000,-0.058,,,
 018,2026-12-22,bxa_top,mutants,,,,,,
+019,2026-12-22,bxa_lane,final,-0.016,-0.050,-0.046,0,0,
 020,2026-12-22,bxa_top,mutants,,,,,,
 020,2026-12-22,bxa_lane,mutants,,,,,,
 020,2026-12-22,bxa_lane,gatesim,,,,,,
+021,2026-12-22,bxa_lane,final,0.024,0.000,0.101,0,0,616214
+021,2026-12-22,bxa_top,final,0.064,0.000,0.083,0,0,
+022,2026-12-22,bxa_lane,signoff,0.024,0.000,0.101,0,0,616214
+022,2026-12-22,bxa_top,signoff,0.066,0.000,0.096,0,0,578550

@@ -1,0 +1,33 @@
+name,figure,value
+bxa_lane,bench_cycles,5600
+bxa_lane,bench_hits_lost,0
+bxa_lane,bench_hits_per_bank_cycle,0.25
+bxa_lane,cell_area_um2,616214
+bxa_lane,core_area_um2,1.49505e+06
+bxa_lane,die_area_um2,1.53607e+06
+bxa_lane,excepted_endpoints,4196
+bxa_lane,exceptions,20
+bxa_lane,hold_slack_ns,0.101011
+bxa_lane,max_delays_ns,5
+bxa_lane,period_ns,6.237
+bxa_lane,power_mw,46.1973
+bxa_lane,setup_slack_ns,0.023864
+bxa_lane,synth_cells,28003
+bxa_lane,timed_endpoints,27422
+bxa_lane,wire_length_um,2.10206e+06
+bxa_top,bench_cycles,5600
+bxa_top,bench_hits_lost,0
+bxa_top,bench_hits_per_bank_cycle,0.25
+bxa_top,cell_area_um2,578549
+bxa_top,core_area_um2,7.79619e+06
+bxa_top,die_area_um2,7.88363e+06
+bxa_top,excepted_endpoints,16
+bxa_top,exceptions,8
+bxa_top,hold_slack_ns,0.09578
+bxa_top,max_delays_ns,5
+bxa_top,period_ns,6.237
+bxa_top,power_mw,245.314
+bxa_top,setup_slack_ns,0.066375
+bxa_top,synth_cells,23995
+bxa_top,timed_endpoints,22728
+bxa_top,wire_length_um,3.35386e+06
