@@ -19,15 +19,15 @@ equiv_golden_x_bxa_top := dont_care
 equiv_boxes_bxa_top := bxa_lane
 
 define equiv_rules
-eqcheck-$(1): $$(EQUIV_NETLIST_$(1))
+equiv-$(1): $$(EQUIV_NETLIST_$(1))
 	EQUIV_CLOCKS="$(equiv_clocks_$(1))" EQUIV_GOLDEN_X=$(equiv_golden_x_$(1)) \
 	  EQUIV_BOXES="$(equiv_boxes_$(1))" \
 	  bash tools/equiv/eqcheck.sh $(1) $$< $(EQUIV_DIR)/$(1) $(EQUIV_THREADS) $$($(1)_RTL)
 
-.PHONY: eqcheck-$(1)
+.PHONY: equiv-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
-eqcheck: $(addprefix eqcheck-,$(LEVELS))
-.PHONY: eqcheck
+equiv: $(addprefix equiv-,$(LEVELS))
+.PHONY: equiv
