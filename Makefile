@@ -120,7 +120,7 @@ ci-function:
 	signoff run signoff/bxa_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(B)/signoff/ci_function
 	python3 model/bxa_model.py --self-test
 
-ci-bxa_lane ci-bxa_top: ci-%: % early-% check-floorplan-% eqcheck-% layout-check-%
+ci-bxa_lane ci-bxa_top: ci-%: % early-% check-floorplan-% equiv-% layout-check-%
 
 # Every level from a clean checkout to GDS, the full sign-off run of each, partition first, and
 # the project's own scripts
