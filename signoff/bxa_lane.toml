@@ -44,11 +44,6 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# The SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, which no load can meet
-[[timing.macro_pin]]
-name = ["*u_sram.u_macro/A_DOUT*", "*u_calibration.u_macro/A_DOUT*"]
-reason = "the kit's SRAM Liberty states max_capacitance 6.4e-14 in pF on A_DOUT, a unit slip; the read registers sit at the pins instead"
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
