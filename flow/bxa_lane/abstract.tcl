@@ -96,7 +96,7 @@ if {$routed} {
   write_spef $view_dir/$view_name.spef
 
   # Scale the nominal capacitance to this corner's, as the flow's stages do
-  set scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   set channel [open $view_dir/$view_name.spef r]
   set text [read $channel]
   close $channel

@@ -95,9 +95,9 @@ proc clear_mode {} {
 }
 
 # Parasitics of each loaded corner from one extraction. The extractor gives the rules' nominal
-# capacitance, and the slow and fast corners take the rules' maximum and minimum, about 11%
-# either side, so each corner reads a copy whose capacitance unit is scaled.
-set corner_capacitance {slow 1.11 typ 1.0 fast 0.89}
+# capacitance, and sign-off's extraction scales it by 1.12 at the slow corner and 0.88 at the
+# fast one, so each corner reads a copy whose capacitance unit is scaled the same way.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 proc read_corner_parasitics {spef} {
   global load_corners corner_capacitance
   set channel [open $spef r]
