@@ -43,12 +43,15 @@ foreach inst [concat $macros $cells] {
   set area [expr {$area + [microns [$box getDX]] * [microns [$box getDY]]}]
 }
 set utilization [expr {$area / ([microns [$core dx]] * [microns [$core dy]])}]
+# The target holds for the routed partition, so add what routing added in the last run
 set goal [dict get $target utilization]
 if {$goal eq ""} {
   puts [format "check_floorplan: %-12s N/A   %.1f%%, no target at this level" utilization [expr {100 * $utilization}]]
 } else {
-  verdict utilization [expr {abs($utilization - $goal) <= 0.01}] \
-    [format "%.1f%% against %.1f%% within 1 point" [expr {100 * $utilization}] [expr {100 * $goal}]]
+  set routed [expr {$utilization + $routing_added}]
+  verdict utilization [expr {abs($routed - $goal) <= 0.01}] \
+    [format "%.1f%% placed, %.1f%% with %.1f points for routing, against %.1f%% within 1 point" \
+      [expr {100 * $utilization}] [expr {100 * $routed}] [expr {100 * $routing_added}] [expr {100 * $goal}]]
 }
 
 # Outline of the top: the partitions in a row on the south edge, plain channels of at most
@@ -143,6 +146,37 @@ if {$level eq "bxa_top"} {
     if {[lindex $west 1] eq "" || [lindex $east 1] eq "" || [lindex $west 2] >= [lindex $east 1]} { set ordered 0 }
   }
   verdict pin-order $ordered "south groups west to east: [join [lmap span $spans {lindex $span 0}] {, }]"
+}
+
+# Port buffer strip of the top: each listed port drives one buffer in the rows under the
+# partitions, within 20 um of its pin across
+if {[info exists port_buffer_ports]} {
+  set lane_bottom [tcl::mathfunc::min {*}[lmap name {u_lane0 u_lane1 u_lane2 u_lane3} {
+    [[$block findInst $name] getBBox] yMin
+  }]]
+  set ports 0
+  set astray 0
+  foreach pattern $port_buffer_ports {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} continue
+      incr ports
+      set loads [[$bterm getNet] getITerms]
+      set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+      set ok [expr {$buffer ne "" && [string match sg13g2_buf_* [[$buffer getMaster] getName]]}]
+      if {$ok} {
+        set box [$buffer getBBox]
+        set pin_box [$bterm getBBox]
+        set offset [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
+        set ok [expr {[$box yMax] <= $lane_bottom && [microns $offset] <= 20.0}]
+      }
+      if {!$ok} {
+        incr astray
+        if {$astray <= 5} { puts "  [$bterm getName] has no buffer in the strip beneath its pin" }
+      }
+    }
+  }
+  verdict port-strip [expr {$ports > 0 && $astray == 0}] \
+    "$astray of $ports strip ports without a buffer beneath their pin under the partitions"
 }
 
 # SRAM orientation: the pin edge faces the middle of the core

@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, %d SRAMs %.0f um2" $cell_area [llength $srams] $macro_area]
 
-# Allow for the buffers and sizing that placement adds, as measured on the last placement
-set placed_area [expr {$cell_area * (1.0 + $placement_growth) + $macro_area}]
+# Size for the routed partition, with the growth measured up to routing
+set routed_area [expr {$cell_area * (1.0 + $routed_growth) + $macro_area}]
 
 # Split the SRAMs by master: calibration at the south end, banks above
 set calibration {}
@@ -70,10 +70,10 @@ set column [expr {max([column_height $west], [column_height $east])}]
 
 # Size the core for the target utilization at the target width
 set core_width [expr {$target_width - 2 * $core_margin_x}]
-set core_height [expr {$placed_area / ($target_utilization * $core_width)}]
+set core_height [expr {$routed_area / ($target_utilization * $core_width)}]
 if {$core_height < $column + $macro_halo} {
   set core_height [expr {$column + $macro_halo}]
-  set core_width [expr {$placed_area / ($target_utilization * $core_height)}]
+  set core_width [expr {$routed_area / ($target_utilization * $core_height)}]
   puts "floorplan: height set by the SRAM columns, width reduced to keep utilization"
 }
 set core_width [snap $core_width $site_width]
@@ -82,7 +82,7 @@ set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
   $die_width $die_height $core_width $core_height \
-  [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+  [expr {100.0 * $routed_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \

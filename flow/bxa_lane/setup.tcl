@@ -10,7 +10,12 @@ set target_utilization 0.62
 set target_width 816.0
 set core_margin_x 7.68
 set core_margin_y 7.56
-set placement_growth 0.07
+# Cells grew 10.0% from synthesis to the routed partition in run 022 (scan twins counted at
+# synthesis), most of it in the clock trees. Sizing for 9% gives about 62.4% routed and keeps
+# the top, four partitions tall plus its strips, under its area ceiling.
+set routed_growth 0.09
+# The clock trees, repair and routing added 1.8 points of utilization after placement in run 022
+set routing_added 0.018
 set macro_halo 20.0
 set macro_pin_halo 5.0
 set macro_gap 20.16

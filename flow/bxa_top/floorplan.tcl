@@ -64,12 +64,17 @@ puts [format "floorplan: top cells %.0f um2 at %.0f%% plus %.0f um2 SRAM keep-ou
   $cell_area [expr {100 * $strip_utilization}] $sram_keepout $strip_area]
 puts [format "floorplan: strip %.0f / %.2f + %.1f halo = %.2f um, planned %.2f, used %.2f" \
   $strip_area $row_width $partition_halo $strip_needed $strip_height $strip]
+# Give the rx port buffers their rows under the partitions, clear of the partitions' halo
+set port_strip [snap_up [expr {$port_strip_rows * $row_height + $partition_halo}] $row_height]
+puts [format "floorplan: port buffer strip %d rows and %.1f halo = %.2f um" \
+  $port_strip_rows $partition_halo $port_strip]
 set core_width $row_width
-set core_height [snap_up [expr {$lane_height + $strip}] $row_height]
+set core_height [snap_up [expr {$port_strip + $lane_height + $strip}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "floorplan: core %.2f x (%.2f partition + %.2f strip) = %.2f x %.2f um" \
-  $core_width $lane_height [expr {$core_height - $lane_height}] $core_width $core_height]
+puts [format "floorplan: core %.2f x (%.2f port strip + %.2f partition + %.2f strip) = %.2f x %.2f um" \
+  $core_width $port_strip $lane_height [expr {$core_height - $port_strip - $lane_height}] \
+  $core_width $core_height]
 puts [format "floorplan: die %.2f x %.2f um with margins %.2f and %.2f, aspect %.2f:1" \
   $die_width $die_height $core_margin_x $core_margin_y [expr {$die_width / $die_height}]]
 
@@ -86,24 +91,25 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Place the partitions in a row on the south edge of the core, west to east, all R0
+# Place the partitions in a row above the port buffer strip, west to east, all R0
 set core_left $core_margin_x
 set core_bottom $core_margin_y
+set lane_bottom [expr {$core_bottom + $port_strip}]
 set core_right [expr {$core_margin_x + $core_width}]
 set core_top [expr {$core_margin_y + $core_height}]
 set lane_x {}
 set x $core_left
 foreach inst $partitions index {0 1 2 3} {
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x $lane_bottom] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   lappend lane_x $x
-  puts [format "floorplan: %s at %.2f %.2f R0" [$inst getName] $x $core_bottom]
+  puts [format "floorplan: %s at %.2f %.2f R0" [$inst getName] $x $lane_bottom]
   set x [expr {$x + $lane_width + ($index == 1 ? $corridor : $channel)}]
 }
 set corridor_left [expr {[lindex $lane_x 1] + $lane_width}]
 set corridor_right [lindex $lane_x 2]
 set corridor_middle [expr {($corridor_left + $corridor_right) / 2.0}]
-set lane_top [expr {$core_bottom + $lane_height}]
+set lane_top [expr {$lane_bottom + $lane_height}]
 puts [format "floorplan: corridor %.2f to %.2f um, strip from %.2f um" \
   $corridor_left $corridor_right $lane_top]
 
@@ -142,6 +148,10 @@ foreach west {0 2} {
   set x1 [expr {[lindex $lane_x $west] + $lane_width}]
   block_area $x1 $core_bottom [expr {$x1 + $channel}] [expr {$lane_top + $partition_halo}]
 }
+
+# Keep logic out of the port buffer strip until the buffers are in. Global placement filled
+# it with strip logic from far above, which missed setup by 1.35 ns.
+block_area $core_left $core_bottom $core_right $lane_bottom
 
 # Place the port wired to each matching partition pin on the die edge in line with that pin,
 # on the pin's own layer

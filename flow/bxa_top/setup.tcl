@@ -37,7 +37,9 @@ set north_pins {clk_core rst_n bx_strobe cfg_* scan_clk scan_mode scan_en scan_i
 
 # Placement
 set place_density 0.60
-set unbuffered_ports {rx*}
+# Each rx port's buffer sits in a strip of rows under the partitions, beneath its pin
+set port_strip_rows 3
+set port_buffer_ports {rx*_data* rx*_valid rx*_lock}
 # Keep general logic out of the corridor outside the uplink stages' bands
 set corridor_band 40.0
 

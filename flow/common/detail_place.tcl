@@ -3,22 +3,51 @@
 source flow/$::env(LEVEL)/setup.tcl
 source flow/common/open.tcl
 
-# Put a buffer at every port, so that no port meets logic directly. Ports wired straight to a
-# partition's pin are left out, because the partition buffers its own pins and the top has no
-# rows beside them.
-set direct_nets {}
-if {[info exists unbuffered_ports]} {
-  foreach pattern $unbuffered_ports {
-    foreach port [get_ports $pattern] {
-      set net [[$block findBTerm [get_full_name $port]] getNet]
-      $net setDoNotTouch 1
-      lappend direct_nets $net
+# Put a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
+# Move each strip port's buffer into the strip beneath its pin, taking the strip's rows in
+# turn from west to east, and keep later repair from removing it
+if {[info exists port_buffer_ports]} {
+  set row_height [[[[ord::get_db] findMaster sg13g2_inv_1] getSite] getHeight]
+  set strip_bottom [[$block getCoreArea] yMin]
+
+  # Open the strip, which the floorplan blocked for global placement
+  set opened 0
+  foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMin] == $strip_bottom && [[$blockage getBBox] xMin] == [[$block getCoreArea] xMin]} {
+      odb::dbBlockage_destroy $blockage
+      incr opened
     }
   }
-}
-buffer_ports -inputs -outputs
-foreach net $direct_nets {
-  $net setDoNotTouch 0
+  if {$opened != 1} {
+    error "detail_place: expected one blockage over the port buffer strip, found $opened"
+  }
+  set strip_bterms {}
+  foreach pattern $port_buffer_ports {
+    foreach port [get_ports $pattern] {
+      lappend strip_bterms [$block findBTerm [get_full_name $port]]
+    }
+  }
+  set strip_bterms [lsort -integer -command {apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $strip_bterms]
+  set index 0
+  foreach bterm $strip_bterms {
+    set loads [[$bterm getNet] getITerms]
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      error "detail_place: port [$bterm getName] does not drive one buffer"
+    }
+    set pin_box [$bterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+    set y [expr {$strip_bottom + ($index % $port_strip_rows) * $row_height}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr index
+  }
+  puts "detail_place: $index port buffers moved into the strip beneath their pins"
 }
 
 # Buffer long and heavy nets, scan_en among them, before the cells are legalized
