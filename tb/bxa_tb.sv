@@ -73,6 +73,7 @@ module bxa_tb;
   `include "bxa_tb_checker.svh"
   `include "bxa_tb_access.svh"
   `include "bxa_tb_runs.svh"
+  `include "bxa_tb_skew.svh"
 
   // Generate the core clock
   // Wait for each edge at its exact time. A fixed half period of 3.1185 ns rounds to the

@@ -972,6 +972,7 @@
     case (test_name)
       "workload": run_workload();
       "drift": run_drift();
+      "skew": run_skew();
       "reset_global": run_reset_global();
       "reset_rx": run_reset_rx();
       "reset_core": run_reset_core();

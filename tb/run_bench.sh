@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 build=${BENCH_BUILD:-build/bench}
 period=6.237
-runs="workload drift reset_global reset_rx reset_core lane_refused preset cores_in_reset late_lane overload calibration underflow"
+runs="workload drift skew reset_global reset_rx reset_core lane_refused preset cores_in_reset late_lane overload calibration underflow"
 
 if [ -z "${PDK_ROOT:-}" ]; then
     echo "run_bench: PDK_ROOT is not set" >&2
