@@ -71,6 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=drift",
+      "+test=skew",
       "+test=reset_global",
       "+test=reset_rx",
       "+test=reset_core",
