@@ -539,6 +539,14 @@ Run                         What it covers
 ``drift``                   lanes skewed by up to eight crossings and each ``rx_clk``
                             drifting a full period, with no word lost or repeated, the
                             moves counted and the latency (15 + d) printed at both ends
+``skew``                    lanes skewed by 0, 2.75, 5.5 and exactly 8 crossings, two
+                            ``rx_clk`` drifting a full period early and two late. Every
+                            word stored at the lane pins is traced to the uplinks, a hit
+                            word by its hits and a header by the on-time, unflagged
+                            record of its crossing. Each lane prints its words in and
+                            out, words lost and repeated (both 0) and buffer moves (at
+                            least 1), and every buffer, aligner and drop counter must
+                            read 0
 ``reset_global``,           each reset alone in mid-traffic (``rst_n``, the rx soft
 ``reset_rx``,               reset of lanes 1 and 2 in turn, one lane's core soft reset),
 ``reset_core``              with lane traffic and a register access in the first cycle
