@@ -71,3 +71,53 @@ targets-negative:
 	@echo "targets: every tightened limit failed as it must"
 
 .PHONY: targets-negative
+
+# Gray pointer buses of the partition alone and of every copy in the flat top, one session for
+# each level and corner, then the table. GRAY_RUN names the run whose layouts are read.
+GRAY_TABLE ?= runs/gray_buses.rst
+GRAY_RUN ?=
+GRAY_SCOPES := partition top
+
+define gray_measure
+gray-measure-$(1)-$(2):
+	@mkdir -p $$(TARGETS_DIR)
+	GRAY_STEP=measure GRAY_SCOPE=$(1) GRAY_CORNER=$(2) TARGETS_DIR=$$(TARGETS_DIR) \
+	  FLAT_UNANNOTATED=$$(FLAT_UNANNOTATED) FLAT_TOP_NETLIST=$$(FLAT_TOP_NETLIST) \
+	  FLAT_LANE_NETLIST=$$(FLAT_LANE_NETLIST) FLAT_TOP_SPEF=$$(FLAT_TOP_SPEF_$(2)) \
+	  FLAT_LANE_SPEF=$$(FLAT_LANE_SPEF_$(2)) \
+	  $$(PNR) flow/targets/gray_table.tcl 2>&1 | tee $$(TARGETS_DIR)/gray.$(1).$(2).log
+.PHONY: gray-measure-$(1)-$(2)
+endef
+$(foreach scope,$(GRAY_SCOPES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call gray_measure,$(scope),$(corner)))))
+
+# The table from the measurements in a folder: $(call gray_table_step,TABLE,FOLDER)
+gray_table_step = GRAY_STEP=table GRAY_TABLE=$(1) GRAY_RUN="$(GRAY_RUN)" TARGETS_DIR=$(2) \
+  SIGNOFF_DIR=$(SIGNOFF_DIR) $(PNR) flow/targets/gray_table.tcl 2>&1 | tee $(2)/gray.table.log
+
+gray-table: $(foreach scope,$(GRAY_SCOPES),$(foreach corner,$(FLAT_CORNERS),gray-measure-$(scope)-$(corner)))
+	$(call gray_table_step,$(GRAY_TABLE),$(TARGETS_DIR))
+
+# A tightened spread limit, a bus left out of the measurements and a missing SPEF must each
+# fail. The bad runs write their tables under TARGETS_DIR, to leave the committed one alone.
+GRAY_MISSING_DIR := $(TARGETS_DIR)/gray_missing_bus
+
+gray-table-negative:
+	@if $(MAKE) --no-print-directory gray-table TARGET_LIMIT_gray_spread=0.05 \
+	    GRAY_TABLE=$(TARGETS_DIR)/gray_buses.negative.rst; then \
+	  echo "gray-table: a gray_spread limit of 0.05 ns was not caught"; exit 1; fi
+	@grep -q "FAIL, not listed in signoff/pending: gray_spread" $(TARGETS_DIR)/gray.table.log || \
+	  { echo "gray-table: the tightened limit failed for another reason"; exit 1; }
+	@rm -rf $(GRAY_MISSING_DIR) && mkdir -p $(GRAY_MISSING_DIR)
+	@cp $(TARGETS_DIR)/gray.*.tsv $(GRAY_MISSING_DIR)/
+	@sed -i '/^u_lane2\t/d' $(GRAY_MISSING_DIR)/gray.top.slow.tsv
+	@if $(call gray_table_step,$(GRAY_MISSING_DIR)/gray_buses.rst,$(GRAY_MISSING_DIR)); then \
+	  echo "gray-table: a missing u_lane2 bus was not caught"; exit 1; fi
+	@grep -q "holds buses .* expected" $(GRAY_MISSING_DIR)/gray.table.log || \
+	  { echo "gray-table: the missing bus failed for another reason"; exit 1; }
+	@if $(MAKE) --no-print-directory gray-measure-top-fast FLAT_LANE_SPEF_fast=$(TARGETS_DIR)/none.spef; then \
+	  echo "gray-table: a missing partition SPEF was not caught"; exit 1; fi
+	@grep -q "partition parasitics .* is missing" $(TARGETS_DIR)/gray.top.fast.log || \
+	  { echo "gray-table: the missing SPEF failed for another reason"; exit 1; }
+	@echo "gray-table: every bad input failed as it must"
+
+.PHONY: gray-table gray-table-negative
