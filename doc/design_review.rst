@@ -175,3 +175,40 @@ The plan was reviewed again after the fixes above, with the same method.
      - Hits go first. The access waits for a cycle with no hit for that SRAM, which
        every header word gives.
      - bench run calibration (passes)
+
+Later changes
+-------------
+
+A change of the architecture after the plan was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L-1
+     - The write side stopped on two consecutive samples of the synchronized read pointer
+       that showed the buffer full. After ``rst_n`` the write side ran ahead of the held
+       read side (write pointer 9, read pointer 0). While priming, the read side loaded 3
+       and then 6 (Gray 0010 and 0101), and the first stage caught 0001 across the second
+       load. The write side stopped with only five words stored, and words were dropped.
+       A stop on six equal samples failed the same way.
+     - High
+     - The write side writes every ``rx_clk`` cycle and never reads the read pointer, which
+       no longer crosses into the rx domain. The read side alone declares an overflow when
+       the synchronized difference reaches 5 and restarts near the write pointer, so an
+       overwriting word is always the newer one and the restart is counted. Each partition
+       therefore has one Gray pointer bus where the requirements count two, and the block
+       has four of eight. The miss is listed among the open items under ``gray_bus_count``.
+     - Bounded proofs of run 013 pass for an overflow only with five or more words
+       unread, no word delivered twice, none older than a restart, and no unread word
+       overwritten with nominal clocks. With free clocks the overwrite proof fails at step
+       52 and is listed as an expected miss. A write pointer sent in binary is caught at
+       step 39. The sign-off crossing check of the partition finds no crossing beyond
+       those listed, the write pointer being the only pointer, run 022 (pass). Bench run
+       drift (passes). Spread and delay of the four buses in ``runs/gray_buses.rst``, run
+       022 (met).
