@@ -1,0 +1,330 @@
+Maryport-BXA integration notes
+==============================
+
+Maryport-BXA (``bxa_top``) is a hard block of the concentrator ASIC in IHP SG13G2. It is
+placed directly north of the PHY strip, whose lane and uplink pins it abuts, and it takes
+its clock, strobe, reset, register port and scan from the north. It has no pads. Inside it,
+the lane partition ``bxa_lane`` is placed four times in a row along the south edge
+(``u_lane0`` to ``u_lane3``, west to east), and the top strip along the north edge holds the
+event builder, the register decode and the two event queues. The ports and registers are
+specified in *Maryport-BXA interface* and the design in *Maryport-BXA specification*. This
+note gives what you need to place, clock, power and test the block on the chip.
+
+The block is not signed off. The figures below are from the layouts of run 022, and the
+last section lists what is still open.
+
+Outline
+-------
+
+The origin of the block is the lower left corner of its die area, on the south edge. The
+die is a rectangle, and the core sits inside it with a margin on every side. No instance,
+wire or pin lies outside the die area.
+
+============ ============================ ============================ ===================== ===
+Level        Die (um)                     Core (um)                    Core origin (um)      Run
+============ ============================ ============================ ===================== ===
+``bxa_top``  3,528.96 x 2,233.98          3,513.60 x 2,218.86          7.68, 7.56            022
+``bxa_lane`` 816.00 x 1,882.44            800.64 x 1,867.32            7.68, 7.56            022
+============ ============================ ============================ ===================== ===
+
+The partitions are placed unrotated at a height of 7.56 um, at x = 7.68, 873.60, 1,839.36
+and 2,705.28 um. The plain channels between partitions 0 and 1 and between 2 and 3 are
+49.92 um wide, and the uplink corridor between partitions 1 and 2 is 149.76 um wide.
+
+Note that both outlines will change before release. The partition's core is being resized
+for 62% utilization after routing (63.2% in run 022), and the top gets a strip of
+standard-cell rows along its south edge for buffers on the rx ports. The strip moves the
+partitions, the corridor and the north edge upward, and it can move the pins along the south
+edge. Take the figures of the released LEF, not of this table, for the chip floorplan.
+
+Pins
+----
+
+Every signal pin is on Metal4 at the die edge. The block routes signals on Metal1 to
+TopMetal1 and uses TopMetal2 for its supply straps, so no layer is free for chip wiring over
+the block.
+
+South edge, west to east, in the PHY's order. Each lane's pins lie directly below the
+``rx_`` pins of its partition, and the uplinks lie at the foot of the corridor. The x
+ranges are pin centres in run 022.
+
+===================================================== ======== ========================
+Pins                                                  Count    x (um)
+===================================================== ======== ========================
+``rx0_data``, ``rx0_lock``, ``rx0_valid``             66       353.76 to 425.76
+``rx0_clk``                                           1        599.52
+``rx1_data``, ``rx1_lock``, ``rx1_valid``             66       1,219.68 to 1,291.68
+``rx1_clk``                                           1        1,465.44
+``up0_data``, ``up0_valid``                           65       1,701.60 to 1,763.04
+``up1_data``, ``up1_valid``                           65       1,775.52 to 1,836.96
+``rx2_data``, ``rx2_lock``, ``rx2_valid``             66       2,185.44 to 2,257.44
+``rx2_clk``                                           1        2,431.20
+``rx3_data``, ``rx3_lock``, ``rx3_valid``             66       3,051.36 to 3,123.36
+``rx3_clk``                                           1        3,297.12
+===================================================== ======== ========================
+
+North edge, west to east. The clock, reset, strobe, register port and scan control sit
+together over the corridor. Each partition's ten scan chains enter and leave straight above
+that partition, because the outer lanes' chains missed their budget when routed 1.5 mm
+through the top strip.
+
+===================================================== ======== ========================
+Pins                                                  Count    x (um)
+===================================================== ======== ========================
+``scan_in[9:0]``, ``scan_out[9:0]`` (lane 0)          20       28.32 to 567.84
+``scan_in[19:10]``, ``scan_out[19:10]`` (lane 1)      20       894.24 to 1,433.76
+``clk_core``, ``rst_n``, ``bx_strobe``                3        1,734.24 to 1,736.16
+``cfg_ack``, ``cfg_addr``, ``cfg_rdata``,             83       1,737.12 to 1,815.84
+``cfg_req``, ``cfg_wdata``, ``cfg_we``
+``scan_clk``, ``scan_mode``, ``scan_en``              3        1,816.80 to 1,818.72
+``scan_in[47:40]``, ``scan_out[47:40]`` (top)         16       1,819.68 to 1,834.08
+``scan_in[29:20]``, ``scan_out[29:20]`` (lane 2)      20       1,860.00 to 2,399.52
+``scan_in[39:30]``, ``scan_out[39:30]`` (lane 3)      20       2,725.92 to 3,265.44
+===================================================== ======== ========================
+
+Clocks and port budgets
+-----------------------
+
+The block has three clocks. ``clk_core`` (160.32 MHz, 6.237 ns in the constraints) enters
+on the north edge from the chip PLL. ``rx0_clk`` to ``rx3_clk`` enter on the south edge
+from the lanes' CDRs and are asynchronous to ``clk_core`` and to each other. ``scan_clk``
+(25 MHz) runs in scan shift only.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets below are those of the top's constraints, at the slow corner with 5% on-chip
+variation, 0.2 ns setup and 0.05 ns hold uncertainty. An input delay is the time from the
+reference clock edge to the data at the block's pin, and an output delay is the time that
+the logic outside needs after the pin. Every minimum delay is 0 ns, so the data at an input
+must not change before the reference edge, and an output can change as soon as that edge has
+passed, so the logic outside must need no hold time.
+
+=========================================== ================ ============ ======= ========
+Ports                                       Reference        Direction    Max     Load
+=========================================== ================ ============ ======= ========
+``rxN_data``, ``rxN_valid``, ``rxN_lock``   ``rxN_clk`` pin  in           2.2 ns
+``upN_data``, ``upN_valid``                 ``clk_core``     out          2.2 ns  10 fF
+``bx_strobe``, ``cfg_req``, ``cfg_we``,     ``clk_core``     in           3.1 ns
+``cfg_addr``, ``cfg_wdata``
+``cfg_ack``, ``cfg_rdata``                  ``clk_core``     out          3.1 ns  20 fF
+``scan_in[10N]``, ``scan_out[10N]``,        ``rxN_clk``      in, out      3.1 ns  20 fF
+functional mode
+other ``scan_in``, ``scan_out``,            ``clk_core``     in, out      3.1 ns  20 fF
+functional mode
+every port, scan shift                      ``scan_clk``     in, out      10 ns   20 fF
+``rst_n``                                   none             in           5.0 ns
+=========================================== ================ ============ ======= ========
+
+Every input is timed as driven by ``sg13g2_buf_4``, so you must drive each one at least
+that strongly. ``rst_n`` is asynchronous. Its path to the reset synchronizers is bounded
+at 5.0 ns and has no hold check. In scan shift ``rst_n`` is held at 1.
+
+Clock latency at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_core`` budgets count from the mean clock arrival at the top's own registers, not
+from the ``clk_core`` pin. The top's registers are balanced to the mean arrival at the
+partitions' registers. The budgets are therefore only met if the chip gives the PHY strip
+(which captures the uplinks) and the slow-control block (which drives the strobe and the
+register port) their ``clk_core`` with the latency below, counted from the edge at the
+block's ``clk_core`` pin. A difference in either direction comes out of the 2.2 ns and
+3.1 ns budgets, on one side of the pin or the other.
+
+======== ============== ================================== ============================== ===
+Corner   Conditions     ``clk_core`` latency to give        ``rxN_clk`` inside, for          Run
+                        outside                             reference only
+======== ============== ================================== ============================== ===
+slow     1.08 V, 125 C  2.515 ns                           1.10 ns mean, 1.17 ns latest    022
+typical  1.20 V, 25 C   1.622 ns                           0.70 ns mean                    022
+fast     1.32 V, -40 C  1.116 ns                           0.47 ns mean, 0.50 ns latest    022
+======== ============== ================================== ============================== ===
+
+The ``clk_core`` latencies are the mean arrival at the top's registers that the sign-off
+run of record 022 reports for each corner. Flat timing of the same layouts gives 2.513 ns at
+the slow corner and 1.115 ns at the fast one. The plan in *Maryport-BXA specification*,
+section External clock latency, allowed 4.65 ns at the slow corner, and the routed tree came
+in far below it. The ``rxN_clk`` figures are from the partition's sign-off run and the flat
+timing of run 022.
+
+The lane inputs count from the ``rxN_clk`` edge at the block's own pin, with no latency,
+because the top has no register of that clock outside the partitions. The PHY must
+therefore launch each lane word at most 2.2 ns after the edge that it sends on ``rxN_clk``,
+measured at the block's pins. The partition's rx tree delays the capture by the latency in
+the table, and the partition carries the hold delay at its own pins.
+
+Resets
+------
+
+``rst_n`` is active low and asynchronous. It asserts at once in every domain of both levels,
+and each domain releases it through a two-flop reset synchronizer on its own clock. You
+bring the block up as follows:
+
+1. Hold ``scan_mode`` and ``scan_en`` at 0, and run ``clk_core``.
+2. Release ``rst_n``. Each domain leaves reset two cycles of its own clock later. A lane
+   whose ``rxN_clk`` does not run keeps its rx domain in reset.
+3. Read ``STATUS`` until the bits of every lane in use are 0. A lane's core domain shows
+   reset for six core cycles after ``rst_n`` rises, and its rx domain for about eight. An
+   access to a lane in reset is completed by the top: a write is ignored, a read returns 0
+   and ``REFUSED`` is set.
+4. Write the calibration entries, which no reset clears, and the lanes' ``WINDOW``
+   registers if the reset values do not suit.
+5. Set the crossing number with ``BX_PRESET`` if the chip needs one.
+
+Each lane also has two soft resets in ``LANE_RESET``. Each acts on one domain alone, and
+``STATUS`` shows it.
+
+========================= ================ =================================================
+Soft reset                ``LANE_RESET``   Effect
+========================= ================ =================================================
+rx domain of lane N       bit N            The buffer's read side outputs idle words, then
+                                           the lane's rx domain is reset, which clears the
+                                           stored words. The core domain runs on, the
+                                           buffer restarts when the rx domain runs again,
+                                           and the lane's registers stay accessible.
+core domain of lane N     bit 8 + N        The lane first stops its slot link, buffer read,
+                                           SRAM enables and register port, and four cycles
+                                           later resets its core domain, which clears its
+                                           counters, slots and queues. The top flags the
+                                           lane in every event and refuses accesses to it
+                                           until it runs again.
+========================= ================ =================================================
+
+In ``scan_mode`` every domain takes its reset from ``rst_n`` directly and the soft resets
+are masked, so shifting never pulses a reset. The full rules, with the first cycle after
+each reset, are in *Maryport-BXA interface*, section Resets.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V, and its ground ``VSS``. The top's grid ends in
+straps on TopMetal2, 10 um wide, which run west to east across the whole die and carry no
+signal. ``VDD`` and ``VSS`` alternate 30 um apart, 37 straps each at a 60 um pitch, the
+lowest ``VSS`` strap centred 19.56 um above the south edge and the lowest ``VDD`` strap
+49.56 um above it. Each strap is a pin of its net and reaches both the west and the east
+edge of the die. You connect the chip's supply ring to every strap at both ends. The
+partitions take their supply from these straps through their TopMetal1 pins.
+
+The static drop limit of 3% of the supply is shared between the levels, because their drops
+add: 1% in the top and 2% in a partition. The sign-off IR check feeds each net over its
+pins, so the drop along the TopMetal2 straps between the ring and the middle of the die is
+not in these figures. That drop belongs to the chip's own budget for the ring.
+
+================ ========== ============================== ==============================
+Level            Limit      ``VDD``                        ``VSS``
+================ ========== ============================== ==============================
+``bxa_top``      1%         0.105% (1.26 mV)               0.083% (0.99 mV)
+``bxa_lane``     2%         0.023% (0.28 mV)               0.024% (0.28 mV)
+================ ========== ============================== ==============================
+
+These figures are from the sign-off runs of record 022, at the typical corner and the power
+of the workload run. The block then draws 245.3 mW, of which each partition takes 46.2 mW
+(``runs/signoff.csv``, run 022).
+
+Metal fill
+----------
+
+The GDS holds no metal fill. The rows are filled with the kit's filler cells only
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), and no decap cells, which break a Metal1 rule
+beside routed wires. The sign-off configuration therefore does not enable the kit's density
+rules, and metal density has not been checked at either level. You must fill the block's
+area with the chip and check density there.
+
+Scan
+----
+
+The block has full scan with a test clock mux at every clock entry. Each chain stays within
+one clock domain and one level. The top's ``scan_in`` and ``scan_out`` buses carry all 48
+chains, one port each way per chain.
+
+============ ============ ======================== ============ =========================
+Level        Chains       Ports                    Flops        Functional clock
+============ ============ ======================== ============ =========================
+``u_laneN``  chain 0      ``scan_in[10N]``,        608          ``rxN_clk``
+                          ``scan_out[10N]``
+``u_laneN``  chains 1-9   ``scan_in[10N+9:10N+1]`` 560 or 561   ``clk_core``
+``bxa_top``  chains 40-47 ``scan_in[47:40]``       655 or 656   ``clk_core``
+============ ============ ======================== ============ =========================
+
+The lengths are those that the chain stitching gave in the build of run 022 (5,651 flops a
+partition and 5,246 in the top). The longest chain has 656 flops, so one load takes 656
+cycles of ``scan_clk``.
+
+Shift mode. Set ``scan_mode`` and ``scan_en`` to 1 and hold ``rst_n`` at 1. Every flop then
+shifts on ``scan_clk`` at up to 25 MHz through the test clock muxes, whether the functional
+clocks run or not. The tester keeps 10 ns on each side of the period for its pads and
+wiring.
+
+Functional mode. ``scan_mode`` and ``scan_en`` are 0. Each ``scan_out`` shows the last flop
+of its chain, which can be a data register that reset does not clear, so it carries no
+meaning outside shift.
+
+Capture is not a signed-off mode. The scan shift simulation passed every bit of every chain
+of both routed levels in run 022.
+
+Hand-off files
+--------------
+
+``make handoff`` collects the views of each level in ``build/handoff/LEVEL/``, with LEVEL
+``bxa_top`` or ``bxa_lane``. The chip needs the top's files. The partition's are included
+for a flat check of the hierarchy.
+
+=============================== ======================== ===================================
+File                            Corners and modes        Content
+=============================== ======================== ===================================
+``LEVEL.gds``                                            layout, the partitions included at
+                                                         the top
+``LEVEL.lef``                                            abstract: outline, pins, supply pins
+                                                         and obstructions
+``LEVEL_CORNER.lib``            slow, typ, fast,         timing model of the functional mode
+                                ``func``
+``LEVEL_shift_CORNER.lib``      slow, typ, fast,         timing model of scan shift, whose
+                                ``shift``                arcs run on ``scan_clk``
+``LEVEL.v``                                              final netlist
+``LEVEL_CORNER.spef``           slow, typ, fast          extracted parasitics of the sign-off
+                                                         run
+``LEVEL.func.sdc``              ``func``                 constraints of the functional mode
+``LEVEL.shift.sdc``             ``shift``                constraints of scan shift
+``bxa_lane.crossings.sdc``      ``func``                 crossing exceptions of the
+                                                         partition, which its functional
+                                                         file reads from beside itself
+=============================== ======================== ===================================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each
+Liberty view is compared port by port with flat timing of its routed layout and parasitics.
+**Placeholder for the release: state here the tolerance of that comparison and the reason
+for it.**
+
+Limits and open items
+---------------------
+
+The design works within these stated limits:
+
+* Each lane sustains half a hit per core cycle at ``BANKS`` = 2. The block as a whole
+  sustains about 1.75 hits per cycle, which the two single-port event SRAMs set. Above that
+  rate whole events are dropped, counted and flagged.
+* A lane frame must reach the pins between the strobe of its crossing and eight crossings
+  later.
+* The elastic buffer moves only on idle words, so each lane must carry idle words for the
+  buffer to follow drift.
+* Calibration entries are not reset and must be written after power-up.
+
+These items are open in run 022 and listed in the project's open items:
+
+=================================== ========================================================
+Item                                State
+=================================== ========================================================
+Sign-off verdict                    OPEN at both levels
+Mutant score                        80% at each level against 85%
+Rx port buffers                     the 264 rx ports run into the partitions with no buffer
+                                    at the top, which the south row strip will mend
+Partition utilization               63.2% after routing against 62% within one point
+Gray pointer buses                  four against eight, because the read pointer no longer
+                                    crosses (run 013 and ``runs/gray_buses.rst``)
+=================================== ========================================================
+
+What was not checked: metal density, the kit's stricter antenna deck on the top's GDS, the
+drop along the TopMetal2 straps from the chip's ring, and timing in a capture mode. The
+bounded proofs of the elastic buffer show that an unread word can be overwritten when the
+rx clock runs far faster than ``clk_core`` for many cycles, which real clocks do not
+(run 013).
