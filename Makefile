@@ -166,3 +166,6 @@ clean-%:
 # Top-level rules: the lane's views for the top
 -include flow/bxa_top/top.mk
 include tools/equiv.mk
+
+# Hand-off views and their comparison with the layouts
+include flow/handoff/handoff.mk

@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Liberty views against flat timing at the ports"""
+
+import argparse
+import collections
+import sys
+
+KINDS = ("setup", "hold", "output_max", "output_min")
+KIND_NAMES = {
+    "setup": "latest input arrival (setup)",
+    "hold": "earliest input arrival (hold)",
+    "output_max": "clock to output, late",
+    "output_min": "clock to output, early",
+}
+
+
+def read_table(path, problems):
+    """Return {(port, kind): (clock, value or None)} of one port timing table."""
+    rows = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        problems.append(f"missing file {path}: {error.strerror}")
+        return None
+    with handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or fields[1] not in KINDS:
+                problems.append(f"{path}:{number}: unparsed line '{line.rstrip()}'")
+                continue
+            port, kind, clock, text = fields
+            if text == "untimed":
+                rows[(port, kind)] = (clock, None)
+                continue
+            try:
+                rows[(port, kind)] = (clock, float(text))
+            except ValueError:
+                problems.append(f"{path}:{number}: unparsed value '{text}'")
+    if not rows:
+        problems.append(f"{path}: no port rows")
+    return rows
+
+
+def compare_case(name, folder, tolerance, problems):
+    """Compare one level, mode and corner. Return {kind: (difference, port)} of the worst ports."""
+    view = read_table(f"{folder}/view.tsv", problems)
+    flat = read_table(f"{folder}/flat.tsv", problems)
+    if view is None or flat is None:
+        return None
+    worst = {}
+    untimed = 0
+    for key in sorted(set(view) | set(flat)):
+        port, kind = key
+        if key not in view:
+            problems.append(f"{name}: port {port} has no {kind} row in the view")
+            continue
+        if key not in flat:
+            problems.append(f"{name}: port {port} has no {kind} row in the layout")
+            continue
+        view_clock, view_value = view[key]
+        flat_clock, flat_value = flat[key]
+        if view_value is None and flat_value is None:
+            untimed += 1
+            continue
+        if view_value is None:
+            problems.append(f"{name}: missing arc, {port} {kind} is timed in the layout "
+                            f"({flat_value:.3f} ns) and not in the view")
+            continue
+        if flat_value is None:
+            problems.append(f"{name}: extra arc, {port} {kind} is timed in the view "
+                            f"({view_value:.3f} ns) and not in the layout")
+            continue
+        if view_clock != flat_clock:
+            problems.append(f"{name}: {port} {kind} relates to {view_clock} in the view "
+                            f"and to {flat_clock} in the layout")
+        difference = view_value - flat_value
+        if abs(difference) > tolerance:
+            problems.append(f"{name}: {port} {kind} differs by {difference * 1000:+.0f} ps "
+                            f"(view {view_value:.3f} ns, layout {flat_value:.3f} ns)")
+        if kind not in worst or abs(difference) > abs(worst[kind][0]):
+            worst[kind] = (difference, port)
+    print(f"compare: {name}: {len(flat)} port rows, {untimed} untimed on both sides")
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tolerance", type=float, required=True, help="ns")
+    parser.add_argument("--reason", required=True)
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("cases", nargs="+", help="LEVEL.MODE.CORNER")
+    arguments = parser.parse_args()
+
+    print(f"compare: tolerance {arguments.tolerance * 1000:.0f} ps, {arguments.reason}")
+    problems = []
+    results = collections.OrderedDict()
+    for name in arguments.cases:
+        results[name] = compare_case(name, f"{arguments.folder}/{name}", arguments.tolerance,
+                                     problems)
+
+    # Print the worst difference of each case and kind, view minus layout
+    print()
+    print(f"{'level.mode.corner':<22} {'kind':<31} {'worst':>8}  port")
+    for name, worst in results.items():
+        if worst is None:
+            print(f"{name:<22} not compared")
+            continue
+        for kind in KINDS:
+            if kind in worst:
+                difference, port = worst[kind]
+                print(f"{name:<22} {KIND_NAMES[kind]:<31} {difference * 1000:+6.0f} ps  {port}")
+    print()
+
+    for problem in problems:
+        print(f"compare: FAIL {problem}")
+    if problems:
+        print(f"compare: FAIL, {len(problems)} problems in {len(arguments.cases)} cases")
+        return 1
+    print(f"compare: PASS, {len(arguments.cases)} cases within {arguments.tolerance * 1000:.0f} ps")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
