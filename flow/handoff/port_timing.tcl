@@ -107,7 +107,8 @@ if {$side eq "view"} {
 }
 
 # Read the mode's constraints as the views were written, without the port driver. The view has
-# no registers inside, so it skips the partition's crossing exceptions, which name them.
+# no registers inside, so it skips the partition's crossing exceptions, which name them. It keeps
+# the 5% derate, because the views hold nominal delays and a user derates them as the layout.
 foreach extra [glob -nocomplain [file dirname $source_sdc]/*.crossings.sdc] {
   file copy -force $extra $work_dir
 }
@@ -149,7 +150,8 @@ proc worst_path {direction port delay} {
   return ""
 }
 
-# Latest or earliest arrival at a port, of a rise and a fall
+# Latest or earliest arrival at a port, of a rise and a fall. Take it from the port, not from the
+# path's points, whose handles went stale after some thousand paths of the top.
 proc arrival {port delay} {
   set rise [get_property $port arrival_${delay}_rise]
   set fall [get_property $port arrival_${delay}_fall]
