@@ -122,21 +122,28 @@ ci-function:
 
 ci-bxa_lane ci-bxa_top: ci-%: % early-% check-floorplan-% equiv-% layout-check-%
 
-# Every level from a clean checkout to GDS, the full sign-off run of each, partition first, and
-# the project's own scripts
-signoff: bxa_lane bxa_top
-	signoff run signoff/bxa_lane.toml -j 4 --out $(B)/signoff/bxa_lane
-	signoff run signoff/bxa_top.toml -j 4 --out $(B)/signoff/bxa_top
+# Every level from a clean checkout to GDS, the full sign-off run of each, and the project's
+# own scripts. The partition's run goes beside the top's flow, and the top's run follows it,
+# since the top's verdict reads the partition's.
+signoff:
+	$(MAKE) -j 2 signoff-bxa_lane signoff-bxa_top
 	$(MAKE) own-checks
 	$(MAKE) own-negative
 
+signoff-bxa_lane: bxa_lane
+	signoff run signoff/bxa_lane.toml -j 4 --out $(B)/signoff/bxa_lane
+
+signoff-bxa_top: bxa_top signoff-bxa_lane
+	signoff run signoff/bxa_top.toml -j 4 --out $(B)/signoff/bxa_top
+
 own-checks: scan-shift-bxa_lane scan-shift-bxa_top xcheck-bxa_lane xcheck-bxa_top latency \
-  targets-bxa_lane targets-bxa_top flat-timing
+  targets-bxa_lane targets-bxa_top flat-timing gray-table handoff-compare
 
 # Each own script, seen to fail on a damaged input
-own-negative: scan-shift-negative xcheck-negative latency-negative targets-negative
+own-negative: scan-shift-negative xcheck-negative latency-negative targets-negative \
+  gray-table-negative handoff-compare-negative
 
-.PHONY: ci ci-function ci-bxa_lane ci-bxa_top signoff own-checks own-negative
+.PHONY: ci ci-function ci-bxa_lane ci-bxa_top signoff signoff-bxa_lane signoff-bxa_top own-checks own-negative
 
 # Every testbench run in the four-state simulator, outside CI
 sim-bench:

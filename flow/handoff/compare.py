@@ -41,7 +41,7 @@ def read_table(path, problems):
     return rows
 
 
-def compare_case(name, folder, tolerance, problems):
+def compare_case(name, folder, tolerance, problems, excluded):
     """Compare one level, mode and corner. Return {kind: (difference, port)} of the worst ports."""
     view = read_table(f"{folder}/view.tsv", problems)
     flat = read_table(f"{folder}/flat.tsv", problems)
@@ -74,6 +74,10 @@ def compare_case(name, folder, tolerance, problems):
             problems.append(f"{name}: {port} {kind} relates to {view_clock} in the view "
                             f"and to {flat_clock} in the layout")
         difference = view_value - flat_value
+        if port in excluded:
+            print(f"compare: {name}: {port} {kind} not judged, {difference * 1000:+.0f} ps "
+                  f"(view {view_value:.3f} ns, layout {flat_value:.3f} ns)")
+            continue
         if abs(difference) > tolerance:
             problems.append(f"{name}: {port} {kind} differs by {difference * 1000:+.0f} ps "
                             f"(view {view_value:.3f} ns, layout {flat_value:.3f} ns)")
@@ -88,15 +92,25 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
     parser.add_argument("--reason", required=True)
     parser.add_argument("--folder", required=True)
+    parser.add_argument("--exclude", action="append", default=[], metavar="PORT=REASON",
+                        help="a port that is reported but not judged, with the reason")
     parser.add_argument("cases", nargs="+", help="LEVEL.MODE.CORNER")
     arguments = parser.parse_args()
 
     print(f"compare: tolerance {arguments.tolerance * 1000:.0f} ps, {arguments.reason}")
+    excluded = {}
+    for entry in arguments.exclude:
+        port, _, reason = entry.partition("=")
+        if not reason:
+            print(f"compare: FAIL the exclusion of {port} gives no reason")
+            return 1
+        excluded[port] = reason
+        print(f"compare: {port} is not judged, because {reason}")
     problems = []
     results = collections.OrderedDict()
     for name in arguments.cases:
         results[name] = compare_case(name, f"{arguments.folder}/{name}", arguments.tolerance,
-                                     problems)
+                                     problems, excluded)
 
     # Print the worst difference of each case and kind, view minus layout
     print()

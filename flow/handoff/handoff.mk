@@ -115,6 +115,10 @@ $(HANDOFF_DIR)/bxa_top/bxa_top_%.lib: $(handoff_views)/bxa_top/bxa_top_%.lib
 HANDOFF_TOLERANCE ?= 0.1
 HANDOFF_TOLERANCE_REASON ?= because the partition views come from the flow's own extraction, \
   whose slow-corner output delays read up to 2% (96 ps) apart from sign-off's parasitics
+# rst_n is bounded by set_max_delay -ignore_clock_latency. A view turns that bound into a setup
+# arc from which the partition's own clock latency is already taken, so its figure reads 0.4 to
+# 2.0 ns later than the layout allows. The reset is timed flat instead (make flat-timing).
+HANDOFF_RESET_REASON ?= its bound ignores clock latency, which a view's setup arc cannot express, so it is timed flat
 handoff_compare := $(HANDOFF_DIR)/compare
 handoff_cases := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
@@ -144,6 +148,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
 
 handoff-compare: $(foreach case,$(handoff_cases),$(handoff_compare)/$(case)/view.tsv $(handoff_compare)/$(case)/flat.tsv)
 	python3 flow/handoff/compare.py --tolerance $(HANDOFF_TOLERANCE) --reason "$(HANDOFF_TOLERANCE_REASON)" \
+	  --exclude "rst_n=$(HANDOFF_RESET_REASON)" \
 	  --folder $(handoff_compare) $(handoff_cases) 2>&1 | tee $(handoff_compare)/summary.txt
 
 # A view with one output 0.5 ns late, and one without a pin, must each fail the comparison
