@@ -197,14 +197,17 @@ module bxa_elastic_read (
     endcase
 
     // Stop on a hold or a write side in reset
+    // A fault that the running side found just before the stop is still
+    // classified and counted, so an overflow that meets a hold reaches
+    // OVERFLOWS as well as RESTARTS.
     if (stopped) begin
-      state_next  = READ_RESTART;
+      if (state_next != READ_FAULT) begin
+        state_next = READ_RESTART;
+      end
       step        = STEP_NONE;
       read_enable = 1'b0;
       move        = 1'b0;
       restart     = 1'b0;
-      overflow    = 1'b0;
-      underflow   = 1'b0;
     end
   end
 
