@@ -57,7 +57,7 @@ module bxa_cal_access (
   assign sram_write_data = {write_data, write_data};
   assign sram_write_mask = index[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
-  // Wait two edges for the read data
+  // Acknowledge a write at once and a read after two edges for its data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight  <= '0;
@@ -66,7 +66,7 @@ module bxa_cal_access (
       cal_rdata  <= '0;
     end else begin
       in_flight  <= {in_flight[0], issue};
-      cal_ack    <= in_flight[1];
+      cal_ack    <= write ? issue : in_flight[1];
       ack_before <= cal_ack;
       if (in_flight[1] && write) begin
         cal_rdata <= '0;

@@ -148,6 +148,7 @@ module bxa_lane_regs #(
 
   access_state_t state;
   logic          acknowledge;
+  logic          write_done;
   logic          accept;
   logic          register_write;
   logic [15:0]   counter_value [COUNTERS];
@@ -200,7 +201,10 @@ module bxa_lane_regs #(
           end
         end
         CALIBRATION: begin
-          if (hold) begin
+          if (cal_ack && cal_we) begin
+            cal_req <= 1'b0;
+            state   <= SETTLE;
+          end else if (hold) begin
             cal_req <= 1'b0;
             state   <= IDLE;
           end else if (cal_ack) begin
@@ -222,7 +226,11 @@ module bxa_lane_regs #(
 
   // Withhold the acknowledge once the core is being stopped, because the
   // top then completes the access itself
-  assign cfg_ack = acknowledge && !ack_hold;
+  // A calibration write is acknowledged straight from the calibration port in
+  // the cycle after it reached the SRAM, even while the core is being stopped,
+  // because the entry has changed and the top must report the access as done.
+  assign write_done = state == CALIBRATION && cal_we && cal_ack;
+  assign cfg_ack    = (acknowledge && !ack_hold) || write_done;
 
   // Event counters
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
