@@ -109,6 +109,7 @@
   int lost_in_dropped [LANES] = '{0, 0, 0, 0};
   int flagged_events [LANES] = '{0, 0, 0, 0};
   bit event_late [int];
+  bit [3:0] late_by_number [int];
   bit event_flagged [int];
   int event_hits [int];
 
@@ -176,6 +177,7 @@
     late = header[11:8];
     flagged = header[7:4];
     overload = header[3];
+    late_by_number[number] = late;
     events_seen[queue]++;
     items_carried += 1 + count;
     events_counted[queue]++;

@@ -636,6 +636,7 @@
       core_reset(4'b1 << lane, 12, 1'b1);
       wait_crossings(24);
     end
+    calibration_at_core_reset(1);
   endtask
 
   // Preset the bunch counter in mid-traffic
@@ -660,6 +661,7 @@
     preset_in_traffic(12'hBFF, 2, "preset two cycles after the strobe");
     preset_in_traffic(12'h5F7, 3, "preset three cycles after the strobe");
     wait_crossings(70);
+    presets_in_stall();
   endtask
 
   // Preset the counter to a value and excuse the crossings it passes
@@ -934,6 +936,7 @@
     expect_read(lane_address(lane, LANE_OVERFLOWS), 32'h0, "OVERFLOWS after the stopped rx clock");
     if (flagged_events[lane] == 0) report_error("no event flagged the buffer underflow");
     buffer_overflow(0);
+    overflow_meets_hold();
   endtask
 
   // Run one lane clock fast with no idle words, so that the buffer overflows and restarts
@@ -989,3 +992,5 @@
       end
     endcase
   endtask
+
+  `include "bxa_tb_directed.svh"
