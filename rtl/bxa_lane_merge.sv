@@ -37,30 +37,30 @@ module bxa_lane_merge #(
   output logic [63:0]                slot_data
 );
 
-  localparam int RUNS = 4;
+  localparam int RUNS = 8;
 
   // Owed records, kept as runs of consecutive crossings so that a long stall
   // of the slot link costs no storage per crossing
   logic [11:0] run_start  [RUNS];
   logic [11:0] run_length [RUNS];
-  logic [1:0]  run_head;
-  logic [2:0]  run_count;
+  logic [2:0]  run_head;
+  logic [3:0]  run_count;
   logic [11:0] head_used;
 
-  logic [1:0]  run_tail;
-  logic [1:0]  run_free;
+  logic [2:0]  run_tail;
+  logic [2:0]  run_free;
   logic        extend;
   logic        append;
   logic        missed;
   logic        head_last;
 
-  assign run_tail        = run_head + run_count[1:0] - 2'd1;
-  assign run_free        = run_head + run_count[1:0];
-  assign extend          = strobe && run_count != 3'd0
+  assign run_tail        = run_head + run_count[2:0] - 3'd1;
+  assign run_free        = run_head + run_count[2:0];
+  assign extend          = strobe && run_count != 4'd0
                         && (run_start[run_tail] + run_length[run_tail] == crossing_close)
                         && run_length[run_tail] != 12'hFFF;
-  assign append          = strobe && !extend && run_count != 3'(RUNS);
-  assign missed          = strobe && !extend && run_count == 3'(RUNS);
+  assign append          = strobe && !extend && run_count != 4'(RUNS);
+  assign missed          = strobe && !extend && run_count == 4'(RUNS);
 
   // Records started and not yet sent
   localparam int INFLIGHT = 8;
@@ -70,7 +70,7 @@ module bxa_lane_merge #(
   logic [3:0]  inflight_count;
 
   assign load_crossing = run_start[run_head] + head_used;
-  assign load_start    = run_count != 3'd0 && (&bank_ready) && !hold && inflight_count != 4'(INFLIGHT);
+  assign load_start    = run_count != 4'd0 && (&bank_ready) && !hold && inflight_count != 4'(INFLIGHT);
   assign head_last     = load_start && (head_used + 12'd1 == run_length[run_head])
                       && !(extend && run_tail == run_head);
 
@@ -94,13 +94,13 @@ module bxa_lane_merge #(
       end
 
       if (head_last) begin
-        run_head  <= run_head + 2'd1;
+        run_head  <= run_head + 3'd1;
         head_used <= '0;
       end else if (load_start) begin
         head_used <= head_used + 12'd1;
       end
 
-      run_count <= run_count + {2'b00, append} - {2'b00, head_last};
+      run_count <= run_count + {3'b000, append} - {3'b000, head_last};
     end
   end
 
