@@ -57,6 +57,7 @@ module bxa_elastic_read (
   logic       below;
   logic [3:0] difference;
   logic       depth_full;
+  logic       difference_full;
   logic       hold_seen;
   logic       stopped;
   logic       current_valid;
@@ -119,6 +120,9 @@ module bxa_elastic_read (
   assign difference    = write_pointer - read_pointer;
   assign load_pointer  = write_pointer - Centre;
   assign depth_full    = (depth >= 4'd5) && (depth[3:2] != 2'b11);
+
+  // Tell a fault found in the stop cycle by the current difference
+  assign difference_full = (difference >= 4'd5) && (difference[3:2] != 2'b11);
 
   // Stop the pointer a cycle after the hold
   // The hold gates the output valid at once and the pointer a cycle later,
@@ -198,12 +202,15 @@ module bxa_elastic_read (
 
     // Stop on a hold or a write side in reset
     // A fault that the running side found just before the stop is still
-    // classified and counted, so an overflow that meets a hold reaches
-    // OVERFLOWS as well as RESTARTS.
+    // counted, so an overflow that meets a hold reaches OVERFLOWS as well as
+    // RESTARTS. No READ_FAULT cycle follows the stop, so a fault found in the
+    // stop cycle itself is told apart by the current difference.
     if (stopped) begin
-      if (state_next != READ_FAULT) begin
-        state_next = READ_RESTART;
+      if (state == READ_RUN && !in_window) begin
+        overflow  = difference_full;
+        underflow = !difference_full;
       end
+      state_next  = READ_RESTART;
       step        = STEP_NONE;
       read_enable = 1'b0;
       move        = 1'b0;
