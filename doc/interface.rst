@@ -142,7 +142,12 @@ A word is transferred in each cycle where ``slot_valid`` and ``slot_ready`` are 
 high. ``slot_valid`` never falls, and ``slot_data`` never changes, while a word waits
 for ``slot_ready``. The one exception is a core soft reset of the lane, which stops the
 link at once, even inside a record (see Resets). The lane sends one record for every crossing whose slot closes, in
-crossing order, even a record with no hits. The first word of a record holds the lane
+crossing order, even a record with no hits. The lane's store of owed records holds eight
+runs of consecutive crossings, and each ``BX_PRESET`` jump starts a new run. A crossing
+can get no record only if ``slot_ready`` stays low across eight or more jumps, at the jump
+that finds all eight runs owed. The next record then has ``dropped`` set, the event of
+that crossing has the lane's ``late`` bit set, and the slot's hits are counted in
+``REUSED`` when the slot reopens. The first word of a record holds the lane
 header item in bits 31:0 and the first hit item, or 0, in bits 63:32. Each further word
 holds two hit items, the earlier in bits 31:0, and a last word with one hit has 0 in
 bits 63:32.
@@ -237,8 +242,9 @@ high. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` must stay constant from the ris
 ``cfg_rdata`` is valid in that cycle (0 for a write). ``cfg_req`` may stay high into a
 new access in the cycle after ``cfg_ack``. A top register is acknowledged within 4 cycles.
 A lane register within 8 cycles, and a calibration entry within 8 cycles after a cycle in
-which the lane's walk pipeline has no hit for that SRAM. An address that selects nothing
-reads 0 and ignores writes.
+which the lane's walk pipeline has no hit for that SRAM. At the lane's port a calibration
+write is acknowledged in the cycle after the SRAM write, and a calibration read four
+cycles after the SRAM read. An address that selects nothing reads 0 and ignores writes.
 
 ``cfg_addr[15:12]`` selects the top (0) or lane N (N+1). The lane port carries
 ``cfg_addr[11:0]``.
@@ -306,8 +312,13 @@ Counter read while it counts                The read returns the value before th
 Counter write while it counts               The counter is cleared and that cycle's event
                                             is counted, so it reads 1.
 Access to a lane whose core domain is in    The top completes it: a write is ignored, a
-reset                                       read returns 0, and REFUSED is set.
+                                            read returns 0, and REFUSED is set.
 reset, or that is entering or leaving reset
+Calibration write at the lane and a core    The entry is written. The lane gives
+soft reset request in the cycle of its      ``cfg_ack`` in the next cycle, while
+SRAM write                                  ``cfg_core_in_reset`` is already high, and the
+                                            top completes the access as done, without
+                                            REFUSED.
 ``BX_PRESET`` write and a strobe in one     That strobe starts the preset crossing.
 cycle
 Bank write and slot read-out in one cycle   The write wins while the bank's write queue
@@ -332,7 +343,9 @@ cycles), so register accesses to a lane in those cycles are refused by the top.
 ``RESTARTS`` reads 1 after ``rst_n``, because the elastic buffer's first start counts.
 Words and hits that are lost while a domain is held in reset, or while the elastic buffer
 restarts, are not counted in any hit counter; the ``reset`` and ``buffer`` flags of the
-next record show them.
+next record show them. An elastic buffer overflow or underflow that the read side found
+before a soft reset stopped it is counted in ``OVERFLOWS`` or ``UNDERFLOWS``, and the
+restart that follows in ``RESTARTS``.
 
 A lane's core soft reset (``LANE_RESET`` bits 11:8) first stops that lane's slot link,
 elastic buffer read, SRAM enables and register port, from the cycle after
@@ -340,7 +353,9 @@ elastic buffer read, SRAM enables and register port, from the cycle after
 domain. ``cfg_core_in_reset`` is high from the first of these cycles until
 four cycles after the domain has left reset. While it is high the top discards a partial
 record from that lane, flags the lane in every event, and refuses register accesses to
-it. Core soft reset clears the lane's counters, slots and queues; the rx domain keeps
+it. A calibration write that reached the SRAM in the cycle in which ``cfg_core_reset``
+rose is still acknowledged by the lane in the next cycle, and the top takes that
+acknowledge, because the calibration SRAMs are not reset and the entry has changed. Core soft reset clears the lane's counters, slots and queues; the rx domain keeps
 running and the elastic buffer restarts when the core leaves reset.
 
 A lane's rx soft reset (``LANE_RESET`` bits 3:0) first makes the elastic buffer's read

@@ -64,6 +64,13 @@ so the loop closes in one cycle. The read-out of a closed slot must end before t
 reopens eight crossings later, and a slot that reopens with unread hits drops and counts
 them.
 
+The lane merge keeps the records that it owes the slot link as runs of consecutive
+crossings, so a long stall of ``slot_ready`` costs no storage per crossing. Only a
+``BX_PRESET`` jump starts a new run. The store holds eight runs, which covers a jump at
+every strobe of a stall of seven crossings. A slot is read out at most eight crossings
+after it closes, so a longer stall already loses hits. A crossing that closes while all
+eight runs are owed gets no record (see *Maryport-BXA interface*, section Slot link).
+
 Every SRAM output (calibration, bank and event queue) goes straight into a register
 placed at the macro's pins. The macros' slow-corner clock-to-output is about 5.2 ns of
 the 6.237 ns period, which leaves no room for logic or a mux ahead of that register.
@@ -180,7 +187,10 @@ outputs idle words until d is back at 2, then reads on from the same entry, so n
 delivered twice.
 
 Moves, restarts, overflows and underflows each have a counter, and a restart, overflow
-or underflow sets the ``buffer`` flag of the next lane record.
+or underflow sets the ``buffer`` flag of the next lane record. A hold or a write side in
+reset stops the read side at the next core edge, but a fault that the running read side
+has already found is still classified and counted first, so an overflow that meets a hold
+counts in ``OVERFLOWS`` as well as in ``RESTARTS``.
 
 Event builder
 -------------
@@ -248,6 +258,13 @@ steady traffic a header passes once per crossing, so the access waits at most on
 crossing. A write changes one entry of a word with the macro's bit mask, so one free
 cycle is enough.
 
+A write is acknowledged on the lane's ``cfg_ack`` in the cycle after it reaches the SRAM,
+and a read four cycles after it with its data. The write's acknowledge is not withheld by a
+core soft reset, because the calibration SRAMs are not reset and the entry has already
+changed. A core soft reset requested in the cycle of the SRAM write stops the port only
+from the next cycle, in which the acknowledge is given, so the top completes the access
+as done. A read cut off by the reset has changed nothing and is refused.
+
 Clocks, modes and resets
 ------------------------
 
@@ -289,8 +306,10 @@ Core soft reset of lane N
    no SRAM access or slot link word is cut in the middle of a cycle. The reset clears the
    lane's counters, slots and queues. The top discards any partial record from that lane,
    flags the lane in every event and completes register accesses to it by itself (a write
-   is ignored, a read returns 0, ``REFUSED`` is set). The rx domain keeps running, and the
-   buffer restarts when the core leaves reset.
+   is ignored, a read returns 0, ``REFUSED`` is set). The one exception is a calibration
+   write that has reached the SRAM, which the lane still acknowledges (see Calibration
+   access). The rx domain keeps running, and the buffer restarts when the core leaves
+   reset.
 
 In ``scan_mode`` a mux after every reset synchronizer drives the domain's reset from
 ``rst_n`` directly, which also masks the soft resets, so shifting data through the
