@@ -18,7 +18,6 @@ set_load 0.020 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set rx_outside [at_mean_arrival rx_clk]
 set core_outside [at_mean_arrival clk_core]
 
 # Lane inputs from the PHY
@@ -51,18 +50,20 @@ set_output_delay {*}$core_outside -min 0.0 $top_outputs
 
 # Scan ports
 # Chain 0 runs in the rx domain and chains 1 to 9 in the core domain. In this mode the ports
-# carry nothing, and they get the budgets of the other top ports of their clock.
-set_input_delay {*}$rx_outside -max 2.5 [get_ports {scan_in[0]}]
-set_input_delay {*}$rx_outside -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$rx_outside -max 2.5 [get_ports {scan_out[0]}]
-set_output_delay {*}$rx_outside -min 0.0 [get_ports {scan_out[0]}]
+# carry nothing, and they get the budget of the top's scan ports, 3.1 ns at its north pins,
+# plus 0.35 ns for its wire and buffers across the strip. Chain 0 counts from rx_clk at the
+# pin, because the top sees no register of that clock outside the partition.
+set_input_delay -clock rx_clk -max 3.45 [get_ports {scan_in[0]}]
+set_input_delay -clock rx_clk -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay -clock rx_clk -max 3.45 [get_ports {scan_out[0]}]
+set_output_delay -clock rx_clk -min 0.0 [get_ports {scan_out[0]}]
 set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_input_delay {*}$core_outside -max 2.5 $core_scan_in
+set_input_delay {*}$core_outside -max 3.45 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max 2.5 $core_scan_out
+set_output_delay {*}$core_outside -max 3.45 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 
 # Reset

@@ -22,14 +22,38 @@ input_ns = [0.0, 2.35]
 against = "pin"
 
 [[timing.port]]
-name = ["bx_*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "cfg_rx_reset", "cfg_core_reset", "slot_ready", "scan_in*"]
+name = ["bx_*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "cfg_rx_reset", "cfg_core_reset", "slot_ready"]
 modes = ["func"]
 input_ns = [0.0, 2.5]
 
 [[timing.port]]
-name = ["cfg_ack", "cfg_rdata*", "cfg_rx_in_reset", "cfg_core_in_reset", "slot_valid", "slot_data*", "scan_out*"]
+name = ["cfg_ack", "cfg_rdata*", "cfg_rx_in_reset", "cfg_core_in_reset", "slot_valid", "slot_data*"]
 modes = ["func"]
 output_ns = [0.0, 2.5]
+
+# Scan ports get the top's budget plus its wire across the strip. Chain 0 runs on rx_clk,
+# which the top times from its own pin.
+[[timing.port]]
+name = ["scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_in[8]", "scan_in[9]"]
+modes = ["func"]
+input_ns = [0.0, 3.45]
+
+[[timing.port]]
+name = ["scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]", "scan_out[9]"]
+modes = ["func"]
+output_ns = [0.0, 3.45]
+
+[[timing.port]]
+name = ["scan_in[0]"]
+modes = ["func"]
+input_ns = [0.0, 3.45]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_out[0]"]
+modes = ["func"]
+output_ns = [0.0, 3.45]
+against = "pin"
 
 [[timing.port]]
 name = ["*"]
