@@ -78,6 +78,18 @@ if {$core_height < $column + $macro_halo} {
 }
 set core_width [snap $core_width $site_width]
 set core_height [snap $core_height $row_height]
+
+# Keep the die under the specification's area ceiling, whole rows only
+set channel [open signoff/$design.limits.toml r]
+if {![regexp {figure = "die_area_um2"\s*\nmax = (\d+)} [read $channel] -> die_ceiling]} {
+  error "floorplan: no die_area_um2 ceiling in signoff/$design.limits.toml"
+}
+close $channel
+set ceiling_height [expr {$die_ceiling / ($core_width + 2 * $core_margin_x) - 2 * $core_margin_y}]
+if {$core_height > $ceiling_height} {
+  set core_height [expr {floor($ceiling_height / $row_height) * $row_height}]
+  puts [format "floorplan: core height held to %.2f um by the %.0f um2 die ceiling" $core_height $die_ceiling]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \

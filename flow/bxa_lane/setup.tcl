@@ -11,9 +11,9 @@ set target_width 816.0
 set core_margin_x 7.68
 set core_margin_y 7.56
 # Cells grew 10.0% from synthesis to the routed partition in run 022 (scan twins counted at
-# synthesis), most of it in the clock trees. Sizing for 9% gives about 62.4% routed and keeps
-# the top, four partitions tall plus its strips, under its area ceiling.
-set routed_growth 0.09
+# synthesis), most of it in the clock trees. The die ceiling of the specification may hold the
+# core below that size, and utilization then ends above 62%.
+set routed_growth 0.10
 # The clock trees, repair and routing added 1.8 points of utilization after placement in run 022
 set routing_added 0.018
 set macro_halo 20.0

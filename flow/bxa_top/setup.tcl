@@ -11,7 +11,8 @@ set partition_views build/bxa_lane/abstract
 set lane_channel 50.0
 set corridor_width 150.0
 set strip_height 300.0
-set strip_utilization 0.55
+# The strip's cells at 60%, like the partitions', keep the block under its area ceiling
+set strip_utilization 0.60
 set core_margin_x 7.68
 set core_margin_y 7.56
 set partition_halo 10.0
