@@ -85,4 +85,6 @@ set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Hold margin on the extracted wires, for the sign-off extraction's wider RC spread
 set eco_hold_margin 0.05
-set eco_setup_margin 0.03
+# Sign-off read setup 0.05 ns below the routed repair's own figure in run 025, after the
+# antenna diodes and their reroutes
+set eco_setup_margin 0.08
