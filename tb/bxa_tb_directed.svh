@@ -129,6 +129,10 @@
     bit [31:0] ignored, refused, stored;
     account_lane[lane] = 1'b0;
     top_late_allowed = 1'b1;
+
+    // Stop the lane's hits, so that the write finds the SRAM free in its first cycle
+    lane_count[lane] = 0;
+    wait_crossings(20);
     for (int gap = 0; gap < 4; gap++) begin
       bit [31:0] old_word = cal_word(lane, chip, pixel);
       int spare = (cal_spare[lane][chip][pixel] + 1 + gap) & 8191;
@@ -154,6 +158,7 @@
       if (stored == new_word) cal_spare[lane][chip][pixel] = spare;
       wait_crossings(24);
     end
+    lane_count[lane] = -1;
   endtask
 
   // Pick a crossing number that no recent crossing had, with room for a run after it
