@@ -254,3 +254,48 @@
     end
     for (int lane = 0; lane < LANES; lane++) lane_count[lane] = -1;
   endtask
+
+  // Drive one lane's UNLOCKED_HITS past its limit
+  // Hit words behind a header out of sequence leave the aligner unlocked, and both halves of
+  // every word count, so 33,000 words give 66,000 hits against a limit of 65535.
+  task automatic saturate_counter(int lane);
+    Frame flood = new();
+    int index;
+    bit [31:0] value;
+    index = add_disturbance(lane, crossing - 20, MAX_CROSSINGS - 1, MODE_SUBSET);
+    account_lane[lane] = 1'b0;
+    top_late_allowed = 1'b1;
+    cycle_limit += 40000;
+    lane_sending[lane] = 1'b0;
+    wait_crossings(12);
+    lane_write(lane, LANE_UNLOCKED_HITS, 32'h0);
+    $display("bench: 33000 hit words without a valid header on lane %0d from crossing %0d", lane, crossing);
+    flood.crossing = crossing;
+    flood.due = $realtime;
+    flood.words.push_back({1'b0, 15'h5C3A, 16'h0000, 1'b0, 19'h00000, 12'(crossing_number[crossing] + 2000)});
+    for (int i = 0; i < 33000; i++) flood.words.push_back({1'b1, 2'b10, 8'(i), 10'd500, 9'd5, 2'b00, 1'b1, 2'b00, 8'(i), 10'd500, 9'd5, 2'b00});
+    lane_frames[lane].push_back(flood);
+    wait_crossings(8270);
+    expect_read(lane_address(lane, LANE_UNLOCKED_HITS), 32'h0000_FFFF, $sformatf("lane %0d UNLOCKED_HITS after 66000 unlocked hits", lane));
+    lane_write(lane, LANE_UNLOCKED_HITS, 32'h0);
+    expect_read(lane_address(lane, LANE_UNLOCKED_HITS), 32'h0, $sformatf("lane %0d UNLOCKED_HITS cleared after saturation", lane));
+    lane_sending[lane] = 1'b1;
+    wait_crossings(20);
+    end_disturbance(index, crossing);
+  endtask
+
+  // Check that a lane's records are on time from the first windows after its core reset
+  // The first record after the reset can be for a later crossing than the window that the
+  // engine has open, and it must be left for the later event, not discarded.
+  task automatic check_on_time_after_reset(int lane, int released_at);
+    int checked = 0;
+    wait_crossings(40);
+    for (int k = released_at - 12; k <= released_at + 8; k++) begin
+      int key = k * LANES + lane;
+      if (!event_late.exists(key)) continue;
+      checked++;
+      if (event_late[key]) report_error($sformatf("event %0d: lane %0d late in a window that opened %0d crossings after its core reset ended", crossing_number[k], lane, k + 16 - released_at));
+    end
+    $display("bench: lane %0d on time in %0d events after its core reset", lane, checked);
+    if (checked < 15) report_error($sformatf("only %0d events after the core reset of lane %0d checked", checked, lane));
+  endtask

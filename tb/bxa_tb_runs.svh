@@ -577,20 +577,24 @@
   task automatic run_reset_core();
     int lane = 2;
     int released;
+    int released_at;
     bit [31:0] value;
     bring_up();
     write_window(lane, 200, 900);
     start_traffic();
     wait_crossings(100);
     core_reset(4'b1 << lane, 10, 1'b0);
+    released_at = crossing;
     released = generated[lane];
     lane_read(lane, LANE_HITS, value);
     if (int'(value) > generated[lane] - released + 16) report_error($sformatf("lane %0d HITS %0d right after core reset", lane, value));
+    check_on_time_after_reset(lane, released_at);
     wait_crossings(100);
     lane_read(lane, LANE_RESTARTS, value);
     if (value == 0) report_error("RESTARTS did not count the restart after core reset");
     if (flagged_events[lane] == 0) report_error("no event flagged the lane in core reset");
     core_reset_again(1);
+    saturate_counter(3);
   endtask
 
   // Request a core reset again while the lane is leaving the previous one
