@@ -177,11 +177,11 @@
   endfunction
 
   // Preset the counter at every strobe of a long slot_ready stall
-  // Full records in six crossings in a row make the builder read 36 words per event, so
-  // lane 3's link waits while lanes 0 to 2 are read. Each preset starts a new run of owed
-  // records in the lane. Every strobe closes a slot, so every window must see its record,
-  // on time or late: the windows that show a lane late must match the lane's LATE count.
-  task automatic presets_in_stall();
+  // Full records in consecutive crossings make the builder read 36 words per event, so the
+  // later lanes' links wait while the earlier lanes are read. Each preset starts a new run
+  // of owed records in the lane. Every strobe closes a slot, so every window must see its
+  // record, on time or late, and the windows that show a lane late must match its LATE.
+  task automatic presets_in_stall(int bursts, int jumps);
     int first, last, burst_at;
     int index [LANES];
     int excuse, unmatched;
@@ -201,10 +201,10 @@
     top_late_allowed = 1'b1;
     overload_allowed = 1'b1;
 
-    // Send full records in six crossings
+    // Send full records in consecutive crossings
     burst_at = crossing + 1;
-    $display("bench: sixteen hits per lane in crossings %0d to %0d", burst_at, burst_at + 5);
-    for (int step = 0; step < 6; step++) begin
+    $display("bench: sixteen hits per lane in crossings %0d to %0d", burst_at, burst_at + bursts - 1);
+    for (int step = 0; step < bursts; step++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int i = 0; i < 8; i++) begin
           int low_pixel = pixel_table[1][0][i % pixel_table[1][0].size()];
@@ -216,13 +216,13 @@
       @(strobe_edge);
     end
 
-    // Preset at six strobes in a row while the records of the burst wait
+    // Preset at consecutive strobes while the records of the burst wait
     wait_until_crossing(burst_at + 16);
-    for (int jump = 0; jump < 6; jump++) begin
+    for (int jump = 0; jump < jumps; jump++) begin
       bit [31:0] ignored;
       int written_at = crossing;
       renumber_at = crossing + 1;
-      renumber_value = unused_number(jump == 5 ? 80 : 1);
+      renumber_value = unused_number(jump == jumps - 1 ? 80 : 1);
       cfg_access_now(1'b1, REG_BX_PRESET, 32'(renumber_value), ignored);
       $display("bench: BX_PRESET %0d written at crossing %0d", renumber_value, written_at);
       if (crossing == written_at) @(strobe_edge);

@@ -665,7 +665,7 @@
     preset_in_traffic(12'hBFF, 2, "preset two cycles after the strobe");
     preset_in_traffic(12'h5F7, 3, "preset three cycles after the strobe");
     wait_crossings(70);
-    presets_in_stall();
+    presets_in_stall(6, 6);
   endtask
 
   // Preset the counter to a value and excuse the crossings it passes
