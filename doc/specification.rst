@@ -542,15 +542,24 @@ Run                         What it covers
 ``reset_global``,           each reset alone in mid-traffic (``rst_n``, the rx soft
 ``reset_rx``,               reset of lanes 1 and 2 in turn, one lane's core soft reset),
 ``reset_core``              with lane traffic and a register access in the first cycle
-                            after each reset ends
+                            after each reset ends. ``reset_core`` also checks that the
+                            lane is on time in every window after its release, and
+                            sends 66,000 unlocked hits to one lane, so that
+                            ``UNLOCKED_HITS`` saturates at 65535
 ``lane_refused``            register accesses to a lane while its core domain is in
-                            reset, entering it and leaving it, checking ``REFUSED``
+                            reset, entering it and leaving it, checking ``REFUSED``, and
+                            calibration writes zero to three cycles after a core soft
+                            reset request, whose entry must agree with ``REFUSED``
 ``preset``                  ``BX_PRESET`` writes in mid-traffic, one in each cycle of a
                             crossing and to numbers whose next one crosses bit 3 or bit
                             11, one of them shortly before the wrap, checking the event
                             crossing numbers, the value that ``BX_PRESET`` reads in each
                             cycle of a crossing, that windows end on time and that the
-                            counters balance the hits sent
+                            counters balance the hits sent. It then presets the counter
+                            at eight strobes in a row while full records of ten
+                            crossings hold the slot links, and checks that every window
+                            without a lane's record is counted in that lane's ``LATE``
+                            register
 ``cores_in_reset``          every lane's core domain held in reset, checking that events
                             still leave with every lane late and flagged
 ``late_lane``               one lane later than eight crossings, so that hits reach the
@@ -560,11 +569,16 @@ Run                         What it covers
                             counted and flagged
 ``calibration``             calibration reads and writes during hits on the same SRAM,
                             carries to both neighbouring crossings, out-of-range hits
-                            and pileup tagging
+                            and pileup tagging, then the presets in a link stall of
+                            ``preset``
 ``underflow``               an ``rx_clk`` stopped for a few cycles, checking that the read
                             side holds and repeats no word, then another ``rx_clk`` 5%
                             fast with no idle words, checking that ``OVERFLOWS`` and
-                            ``RESTARTS`` count each overflow and no word is repeated
+                            ``RESTARTS`` count each overflow and no word is repeated.
+                            Last, an rx soft reset is started at each of 33 cycles
+                            around an overflow. A hold that meets the overflow must
+                            count it with a single restart, which at least two start
+                            cycles must show
 =========================== ============================================================
 
 Bounded proofs (``tests/formal``, ``make formal``) check the elastic buffer's crossings

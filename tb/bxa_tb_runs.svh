@@ -665,7 +665,7 @@
     preset_in_traffic(12'hBFF, 2, "preset two cycles after the strobe");
     preset_in_traffic(12'h5F7, 3, "preset three cycles after the strobe");
     wait_crossings(70);
-    presets_in_stall(6, 6);
+    presets_in_stall(10, 8);
   endtask
 
   // Preset the counter to a value and excuse the crossings it passes
@@ -826,6 +826,7 @@
     queue_bursts();
     slot_sweep();
     wait_crossings(16);
+    presets_in_stall(10, 8);
   endtask
 
   // Fill two banks' slots of every lane, one of them past eight hits
