@@ -27,3 +27,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 021,2026-12-22,bxa_top,final,0.064,0.000,0.083,0,0,
 022,2026-12-22,bxa_lane,signoff,0.024,0.000,0.101,0,0,616214
 022,2026-12-22,bxa_top,signoff,0.066,0.000,0.096,0,0,578550
+023,2026-12-22,bxa_lane,mutants,,,,,,
+023,2026-12-22,bxa_top,mutants,,,,,,
