@@ -53,7 +53,7 @@
     int seen_at, set_at, cleared_at;
     int slip, previous_slip, slips_per_overflow;
     int outcome [int];
-    int merged_first = -1;
+    int merged_first = 0;
     int merged_count = 0;
     bit [31:0] overflows, restarts, overflows_after, restarts_after, value;
     index = add_disturbance(lane, crossing - 20, MAX_CROSSINGS - 1, MODE_SUBSET);
@@ -103,7 +103,7 @@
       $display("bench: rx reset %0d cycles from the slip: %0d overflows, %0d restarts", start, overflows_after - overflows, restarts_after - restarts);
       if (outcome[start] != 1 && outcome[start] != 11 && outcome[start] != 12) report_error($sformatf("rx reset %0d cycles from the slip gave %0d overflows and %0d restarts", start, overflows_after - overflows, restarts_after - restarts));
       if (outcome[start] == 11) begin
-        if (merged_first < 0) merged_first = start;
+        if (merged_count == 0) merged_first = start;
         merged_count++;
       end
     end

@@ -666,6 +666,7 @@
     preset_in_traffic(12'h5F7, 3, "preset three cycles after the strobe");
     wait_crossings(70);
     presets_in_stall(10, 8);
+    presets_in_stall(10, 10);
   endtask
 
   // Preset the counter to a value and excuse the crossings it passes
