@@ -57,6 +57,7 @@ Test                         RTL before the fixes    RTL with the fixes merged
 Overflow met by an rx hold   FAIL (1 start cycle)    PASS (3 start cycles)
 Calibration write at reset   PASS, all 4 refused     PASS, all 4 refused
 Presets in a link stall      FAIL (lanes 1 and 2)    PASS (six, then eight)
+Ten presets in a link stall  not run                 FAIL (lanes 0 to 2)
 ============================ ======================= ===========================
 
 The calibration test did not fail before the fix. In all four cases the top refused the
@@ -67,17 +68,24 @@ when the reset is requested cannot be built at the top's ports, since the regist
 takes one access at a time and only that port requests a core reset. The case that the
 fix addresses was therefore not reached by any run.
 
-With ten presets in a ten-crossing stall, the lane merge with eight runs still lost records
-in a scratch copy of the bench: 20 ``missed`` strobes over the four lanes, and the balance
-failed on every lane (lane 0: 21 windows without a record, ``LATE0`` rose by 17). The
-specification allows no such loss. This case is not in the committed runs of this record.
+With ten presets in a ten-crossing stall, the lane merge with eight runs still loses
+records. A probe in a scratch copy showed 20 ``missed`` strobes over the four lanes. The
+specification allows no such loss, so ``preset`` now ends with this second stall and fails
+on the current RTL, as a listed miss:
+
+.. code-block:: text
+
+   preset: ERROR: lane 0: 21 windows without its record but LATE0 rose by 17, so records were lost in the stall
+   preset: ERROR: lane 1: 22 windows without its record but LATE1 rose by 16, so records were lost in the stall
+   preset: ERROR: lane 2: 22 windows without its record but LATE2 rose by 16, so records were lost in the stall
 
 Mutants
 -------
 
 Both levels were run with ``--only bench,mutants,coverage -j 4`` after the RTL fixes were
-merged (``build/signoff/lane_mut``, ``build/signoff/top_mut``). The RTL change moved part of
-the draw, so the survivors are not all those of run 020.
+merged (``build/signoff/lane_mut`` with six presets in the stall, ``build/signoff/top_mut2``
+with the ten-crossing stall and eight presets, before the second stall was added). The RTL
+change moved part of the draw, so the survivors are not all those of run 020.
 
 ============================ ========================== ==========================
 Figure                       Run 020                    This record
@@ -86,14 +94,16 @@ Lane, all modules            25 of 30, 83.3% (85%)      26 of 30, 86.7%
 Lane, control logic          16 of 20, 80% (70%)        16 of 20, 80%
 Lane, lines                  98.8%, 805 of 815          99.0%, 809 of 817
 Lane, branches               97.2%, 311 of 320          97.2%, 316 of 325
-Top, all modules             24 of 30, 80% (85%)        24 of 30, 80%
+Top, all modules             24 of 30, 80% (85%)        25 of 30, 83.3%
 Top, control logic           18 of 20, 90% (70%)        18 of 20, 90%
 Top, lines                   98.9%, 1,293 of 1,308      99.0%, 1,297 of 1,310
 Top, branches                97.8%, 526 of 538          98.0%, 532 of 543
 ============================ ========================== ==========================
 
-The bar is in parentheses. The lane passes both bars, so its row in ``signoff/pending`` now
-fails as stale and must be removed. The top still misses the bar over all modules by two.
+The bar is in parentheses. The lane passes both bars, so its pending row now fails as
+stale and must be removed. The top still misses the bar over all modules by one. With six
+presets in the stall the top caught 24 of 30 (``build/signoff/top_mut``), and the longer
+stall caught the run length bit of ``bxa_lane_merge.sv:60``.
 The lane's figures are from the bench with six presets in the stall, before the stall was
 added to ``calibration``.
 
@@ -133,7 +143,7 @@ Top survivors and their tests:
 =================================== ================================================ ==========
 Survivor                            Test                                             Result
 =================================== ================================================ ==========
-``bxa_lane_merge.sv:60``, bit 0 of  the ten-crossing stall in ``preset``, whose      not rerun
+``bxa_lane_merge.sv:60``, bit 0 of  the ten-crossing stall in ``preset``, whose      caught
 the run length in the extend        consecutive closes must extend one run
 compare
 ``bxa_top_assembly_engine.sv:113``, lane 2 on time in the events right after its     survives
@@ -163,6 +173,8 @@ the design and stays in.
 Not run
 -------
 
-The lane's mutant check was not repeated with the stall in ``calibration``. Gate-level
+Because ``preset`` fails with the ten-preset stall, the top's bench and mutant checks fail
+on the committed testbench until the lane merge keeps every owed record. The lane's mutant
+check was not repeated with the stall in ``calibration``. Gate-level
 simulation, the four-state simulator and the other sign-off checks were not run for this
 record. The twelve runs take 3.3 s in all.
