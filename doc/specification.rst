@@ -556,8 +556,8 @@ Run                         What it covers
                             crossing numbers, the value that ``BX_PRESET`` reads in each
                             cycle of a crossing, that windows end on time and that the
                             counters balance the hits sent. It then presets the counter
-                            at eight strobes in a row while full records of ten
-                            crossings hold the slot links, and checks that every window
+                            at eight, and later ten, strobes in a row while full records
+                            of ten crossings hold the slot links, and checks that every window
                             without a lane's record is counted in that lane's ``LATE``
                             register
 ``cores_in_reset``          every lane's core domain held in reset, checking that events
