@@ -53,7 +53,7 @@
     int seen_at, set_at, cleared_at;
     int slip, previous_slip, slips_per_overflow;
     int outcome [int];
-    int merged_first = -1;
+    int merged_first = 0;
     int merged_count = 0;
     bit [31:0] overflows, restarts, overflows_after, restarts_after, value;
     index = add_disturbance(lane, crossing - 20, MAX_CROSSINGS - 1, MODE_SUBSET);
@@ -103,7 +103,7 @@
       $display("bench: rx reset %0d cycles from the slip: %0d overflows, %0d restarts", start, overflows_after - overflows, restarts_after - restarts);
       if (outcome[start] != 1 && outcome[start] != 11 && outcome[start] != 12) report_error($sformatf("rx reset %0d cycles from the slip gave %0d overflows and %0d restarts", start, overflows_after - overflows, restarts_after - restarts));
       if (outcome[start] == 11) begin
-        if (merged_first < 0) merged_first = start;
+        if (merged_count == 0) merged_first = start;
         merged_count++;
       end
     end
@@ -129,6 +129,10 @@
     bit [31:0] ignored, refused, stored;
     account_lane[lane] = 1'b0;
     top_late_allowed = 1'b1;
+
+    // Stop the lane's hits, so that the write finds the SRAM free in its first cycle
+    lane_count[lane] = 0;
+    wait_crossings(20);
     for (int gap = 0; gap < 4; gap++) begin
       bit [31:0] old_word = cal_word(lane, chip, pixel);
       int spare = (cal_spare[lane][chip][pixel] + 1 + gap) & 8191;
@@ -154,6 +158,7 @@
       if (stored == new_word) cal_spare[lane][chip][pixel] = spare;
       wait_crossings(24);
     end
+    lane_count[lane] = -1;
   endtask
 
   // Pick a crossing number that no recent crossing had, with room for a run after it
@@ -172,11 +177,11 @@
   endfunction
 
   // Preset the counter at every strobe of a long slot_ready stall
-  // Full records in six crossings in a row make the builder read 36 words per event, so
-  // lane 3's link waits while lanes 0 to 2 are read. Each preset starts a new run of owed
-  // records in the lane. Every strobe closes a slot, so every window must see its record,
-  // on time or late: the windows that show a lane late must match the lane's LATE count.
-  task automatic presets_in_stall();
+  // Full records in consecutive crossings make the builder read 36 words per event, so the
+  // later lanes' links wait while the earlier lanes are read. Each preset starts a new run
+  // of owed records in the lane. Every strobe closes a slot, so every window must see its
+  // record, on time or late, and the windows that show a lane late must match its LATE.
+  task automatic presets_in_stall(int bursts, int jumps);
     int first, last, burst_at;
     int index [LANES];
     int excuse, unmatched;
@@ -196,10 +201,10 @@
     top_late_allowed = 1'b1;
     overload_allowed = 1'b1;
 
-    // Send full records in six crossings
+    // Send full records in consecutive crossings
     burst_at = crossing + 1;
-    $display("bench: sixteen hits per lane in crossings %0d to %0d", burst_at, burst_at + 5);
-    for (int step = 0; step < 6; step++) begin
+    $display("bench: sixteen hits per lane in crossings %0d to %0d", burst_at, burst_at + bursts - 1);
+    for (int step = 0; step < bursts; step++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int i = 0; i < 8; i++) begin
           int low_pixel = pixel_table[1][0][i % pixel_table[1][0].size()];
@@ -211,13 +216,13 @@
       @(strobe_edge);
     end
 
-    // Preset at six strobes in a row while the records of the burst wait
+    // Preset at consecutive strobes while the records of the burst wait
     wait_until_crossing(burst_at + 16);
-    for (int jump = 0; jump < 6; jump++) begin
+    for (int jump = 0; jump < jumps; jump++) begin
       bit [31:0] ignored;
       int written_at = crossing;
       renumber_at = crossing + 1;
-      renumber_value = unused_number(jump == 5 ? 80 : 1);
+      renumber_value = unused_number(jump == jumps - 1 ? 80 : 1);
       cfg_access_now(1'b1, REG_BX_PRESET, 32'(renumber_value), ignored);
       $display("bench: BX_PRESET %0d written at crossing %0d", renumber_value, written_at);
       if (crossing == written_at) @(strobe_edge);
@@ -248,4 +253,49 @@
       if (int'(value - late_before[lane]) != late_windows) report_error($sformatf("lane %0d: %0d windows without its record but LATE%0d rose by %0d, so records were lost in the stall", lane, late_windows, lane, value - late_before[lane]));
     end
     for (int lane = 0; lane < LANES; lane++) lane_count[lane] = -1;
+  endtask
+
+  // Drive one lane's UNLOCKED_HITS past its limit
+  // Hit words behind a header out of sequence leave the aligner unlocked, and both halves of
+  // every word count, so 33,000 words give 66,000 hits against a limit of 65535.
+  task automatic saturate_counter(int lane);
+    Frame flood = new();
+    int index;
+    bit [31:0] value;
+    index = add_disturbance(lane, crossing - 20, MAX_CROSSINGS - 1, MODE_SUBSET);
+    account_lane[lane] = 1'b0;
+    top_late_allowed = 1'b1;
+    cycle_limit += 40000;
+    lane_sending[lane] = 1'b0;
+    wait_crossings(12);
+    lane_write(lane, LANE_UNLOCKED_HITS, 32'h0);
+    $display("bench: 33000 hit words without a valid header on lane %0d from crossing %0d", lane, crossing);
+    flood.crossing = crossing;
+    flood.due = $realtime;
+    flood.words.push_back({1'b0, 15'h5C3A, 16'h0000, 1'b0, 19'h00000, 12'(crossing_number[crossing] + 2000)});
+    for (int i = 0; i < 33000; i++) flood.words.push_back({1'b1, 2'b10, 8'(i), 10'd500, 9'd5, 2'b00, 1'b1, 2'b00, 8'(i), 10'd500, 9'd5, 2'b00});
+    lane_frames[lane].push_back(flood);
+    wait_crossings(8270);
+    expect_read(lane_address(lane, LANE_UNLOCKED_HITS), 32'h0000_FFFF, $sformatf("lane %0d UNLOCKED_HITS after 66000 unlocked hits", lane));
+    lane_write(lane, LANE_UNLOCKED_HITS, 32'h0);
+    expect_read(lane_address(lane, LANE_UNLOCKED_HITS), 32'h0, $sformatf("lane %0d UNLOCKED_HITS cleared after saturation", lane));
+    lane_sending[lane] = 1'b1;
+    wait_crossings(20);
+    end_disturbance(index, crossing);
+  endtask
+
+  // Check that a lane's records are on time from the first windows after its core reset
+  // The first record after the reset can be for a later crossing than the window that the
+  // engine has open, and it must be left for the later event, not discarded.
+  task automatic check_on_time_after_reset(int lane, int released_at);
+    int checked = 0;
+    wait_crossings(40);
+    for (int k = released_at - 12; k <= released_at + 8; k++) begin
+      int key = k * LANES + lane;
+      if (!event_late.exists(key)) continue;
+      checked++;
+      if (event_late[key]) report_error($sformatf("event %0d: lane %0d late in a window that opened %0d crossings after its core reset ended", crossing_number[k], lane, k + 16 - released_at));
+    end
+    $display("bench: lane %0d on time in %0d events after its core reset", lane, checked);
+    if (checked < 15) report_error($sformatf("only %0d events after the core reset of lane %0d checked", checked, lane));
   endtask
