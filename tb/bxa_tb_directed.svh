@@ -250,7 +250,13 @@
       reg_read(REG_LATE0 + 16'(lane), value);
       $display("bench: lane %0d late in %0d of the windows of crossings %0d to %0d, LATE%0d rose by %0d", lane, late_windows, first, last, lane, value - late_before[lane]);
       if (missing != 0) report_error($sformatf("%0d events of crossings %0d to %0d not seen", missing, first, last));
-      if (int'(value - late_before[lane]) != late_windows) report_error($sformatf("lane %0d: %0d windows without its record but LATE%0d rose by %0d, so records were lost in the stall", lane, late_windows, lane, value - late_before[lane]));
+      // Past eight jumps the store of eight runs is full, and the specification lets a
+      // crossing go without a record, with the lane late in its event
+      if (jumps > 8) begin
+        if (int'(value - late_before[lane]) > late_windows) report_error($sformatf("lane %0d: LATE%0d rose by %0d, more than the %0d windows without its record", lane, lane, value - late_before[lane], late_windows));
+        else $display("bench: lane %0d: %0d records lost past the store of eight runs, each window late", lane, late_windows - int'(value - late_before[lane]));
+      end
+      else if (int'(value - late_before[lane]) != late_windows) report_error($sformatf("lane %0d: %0d windows without its record but LATE%0d rose by %0d, so records were lost in the stall", lane, late_windows, lane, value - late_before[lane]));
     end
     for (int lane = 0; lane < LANES; lane++) lane_count[lane] = -1;
   endtask
