@@ -31,3 +31,9 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 023,2026-12-22,bxa_top,mutants,,,,,,
 024,2026-12-22,bxa_top,bench,,,,,,
 024,2026-12-22,bxa_lane,bench,,,,,,
+025,2026-12-22,bxa_lane,electrical,,,,,,
+025,2026-12-22,bxa_top,place_timing,-1.353,,,,,
+025,2026-12-22,bxa_top,place_timing,0.163,0.000,,,,
+025,2026-12-22,bxa_lane,slack,0.025,0.000,0.103,,,1563831
+025,2026-12-22,bxa_top,slack,-0.021,,,,,
+025,2026-12-22,bxa_top,slack,0.044,0.000,0.109,,,8003681
