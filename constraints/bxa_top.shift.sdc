@@ -30,10 +30,7 @@ set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_outside -max 10.0 [get_ports {scan_out[*]}]
-# Hold the scan outputs 0.2 ns past the tester's edge. The partitions' views count from their
-# clock pins, and flat timing of the block, whose mean arrival takes in every partition
-# register, read 0.14 ns less hold at scan_out[20] than the views did.
-set_output_delay {*}$scan_outside -min -0.2 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Functional ports
 # They still reach flops and pins in shift, so they keep the same tester budget.
