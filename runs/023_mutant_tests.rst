@@ -170,11 +170,40 @@ record that lane 2 offers after its release is evidently for the crossing that t
 has open, so the case where the head holds a later crossing was not built. It passes on
 the design and stays in.
 
+The ten-preset stall
+--------------------
+
+The specification and the interface document were changed with the eight-run store: a
+crossing that closes while all eight runs are owed gets no record, and the lane is late in
+its event. The ten-preset stall had been written against the earlier text, which allowed no
+lost record, and failed on every lane. Up to eight jumps the check still balances the
+windows without a record against ``LATE`` exactly. Past eight it now checks that ``LATE``
+never rose by more than those windows, and prints the records lost past the store:
+
+.. code-block:: text
+
+   bench: lane 0 late in 21 of the windows of crossings 879 to 944, LATE0 rose by 17
+   bench: lane 0: 4 records lost past the store of eight runs, each window late
+   bench: lane 1: 6 records lost past the store of eight runs, each window late
+   BENCH PASS
+
+With the testbench so, both levels were run again with ``--only bench,mutants,coverage``:
+
+============================ ========================== ==========================
+Figure                       Partition                  Top
+============================ ========================== ==========================
+All modules                  26 of 30, 86.7% (85%)      25 of 30, 83.3% (85%)
+Control logic                16 of 20, 80% (70%)        18 of 20, 90% (70%)
+Bench items                  13 of 13                   20 of 20
+============================ ========================== ==========================
+
+The top's survivors in the draw of all modules are ``bxa_top_assembly_engine.sv:113``,
+``bxa_elastic_read.sv:322``, ``bxa_write_queue.sv:46``, ``bxa_reset_sync.sv:13`` and
+``bxa_clock_mux.sv:9``, with the reasons in the table above. The top stays one mutant short.
+
 Not run
 -------
 
-Because ``preset`` fails with the ten-preset stall, the top's bench and mutant checks fail
-on the committed testbench until the lane merge keeps every owed record. The lane's mutant
-check was not repeated with the stall in ``calibration``. Gate-level
-simulation, the four-state simulator and the other sign-off checks were not run for this
-record. The twelve runs take 3.3 s in all.
+The lane's mutant check was not repeated with the stall in ``calibration`` before the last
+run above. Gate-level simulation and the four-state simulator were not run for this record.
+The whole bench takes 3.8 s.

@@ -124,6 +124,44 @@ and the routed repair brought it back to +0.031 ns with a margin of 0.03 ns. Sig
 -0.021 ns on two endpoints of the event builder. With a routed repair margin of 0.08 ns the
 repair ended at +0.084 ns and sign-off at +0.044 ns.
 
+Repair after the antenna round
+------------------------------
+
+The routed repair works on the estimates of the nets that it changes, and the antenna round
+that follows adds diodes and reroutes nets after it. On one top layout the repair ended at
++0.080 ns, the final extraction read -0.025 ns, and sign-off found one tie pin over the slew
+limit. The routed stage now extracts the routes once more after the antenna round, and where
+setup is negative or a slew limit is broken it repairs design, setup and shift hold in one
+more incremental round, then checks the antennas again. On that layout the final setup was
++0.083 ns and sign-off setup +0.106 ns. The partition and the final top layout pass through
+the check without a second round.
+
+Two attempts were taken back:
+
+- A tie cell for each tied pin at placement (``repair_tie_fanout``), against the tie pin
+  over the slew limit. Global routing then missed setup by 8.1 ns, and the change was
+  reverted at once.
+- A minimum output delay of -0.2 ns on the top's scan outputs in shift, to make the routed
+  repair add hold delay there. Flat timing reads the same constraint, so its hold at the
+  slow corner fell from -0.125 to -0.356 ns, and the change was reverted.
+
+Flat shift hold
+---------------
+
+Flat timing of the block in shift reads -0.125 ns of hold at ``scan_out[20]`` and
+-0.072 ns at ``scan_out[30]`` at the slow corner, and +0.001 ns at the fast corner. Chain 0
+of each partition ends on the partition's rx tree, whose ``scan_clk`` arrives 0.74 ns
+before the core tree's, and its output is judged against the block's mean ``scan_clk``
+arrival, which takes in every partition register. The partition alone holds +0.13 ns
+against its own mean, and the top's sign-off on the views +0.109 ns. This miss is listed.
+
+============================ ============ ============ ============
+Flat timing, worst           func slow    func fast    shift fast
+============================ ============ ============ ============
+Setup                        +0.025 ns    +1.876 ns    +28.367 ns
+Hold                         +0.235 ns    +0.103 ns    +0.001 ns
+============================ ============ ============ ============
+
 Not run here
 ------------
 

@@ -37,3 +37,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 025,2026-12-22,bxa_lane,slack,0.025,0.000,0.103,,,1563831
 025,2026-12-22,bxa_top,slack,-0.021,,,,,
 025,2026-12-22,bxa_top,slack,0.044,0.000,0.109,,,8003681
+025,2026-12-22,bxa_top,slack,0.106,0.000,0.112,,,8003681
+025,2026-12-22,bxa_top,global_route,-8.100,-4227.984,0.061,,,8003681
