@@ -10,8 +10,11 @@ event builder, the register decode and the two event queues. The ports and regis
 specified in *Maryport-BXA interface* and the design in *Maryport-BXA specification*. This
 note gives what you need to place, clock, power and test the block on the chip.
 
-The block is not signed off. The figures below are from the layouts of run 022, and the
-last section lists what is still open.
+The figures below are from run 026, the release run, which built both levels from a clean
+checkout of commit d16fc10 and ran the partition's sign-off. The run stopped there, so the
+top's sign-off, the project's own checks and the hand-off views did not run on these
+layouts, and a figure that they give is still that of an earlier run, which is named. The
+block is not signed off, and the last section lists what is still open.
 
 Outline
 -------
@@ -23,19 +26,20 @@ wire or pin lies outside the die area.
 ============ ============================ ============================ ===================== ===
 Level        Die (um)                     Core (um)                    Core origin (um)      Run
 ============ ============================ ============================ ===================== ===
-``bxa_top``  3,528.96 x 2,233.98          3,513.60 x 2,218.86          7.68, 7.56            022
-``bxa_lane`` 816.00 x 1,882.44            800.64 x 1,867.32            7.68, 7.56            022
+``bxa_top``  3,528.96 x 2,268.00          3,513.60 x 2,252.88          7.68, 7.56            026
+``bxa_lane`` 816.00 x 1,916.46            800.64 x 1,901.34            7.68, 7.56            026
 ============ ============================ ============================ ===================== ===
 
-The partitions are placed unrotated at a height of 7.56 um, at x = 7.68, 873.60, 1,839.36
+The partitions are placed unrotated at a height of 30.24 um, at x = 7.68, 873.60, 1,839.36
 and 2,705.28 um. The plain channels between partitions 0 and 1 and between 2 and 3 are
-49.92 um wide, and the uplink corridor between partitions 1 and 2 is 149.76 um wide.
+49.92 um wide, and the uplink corridor between partitions 1 and 2 is 149.76 um wide, so the
+core is 4 x 816.00 + 2 x 49.92 + 149.76 = 3,513.60 um wide. Below the partitions the top
+has a strip of three standard-cell rows that holds a buffer beneath each of the 264 rx
+ports. With the partitions' 10 um halo the strip is 22.68 um tall. The top strip above the
+partitions is 313.74 um tall, so the core is 22.68 + 1,916.46 + 313.74 = 2,252.88 um tall.
 
-Note that both outlines will change before release. The partition's core is being resized
-for 62% utilization after routing (63.2% in run 022), and the top gets a strip of
-standard-cell rows along its south edge for buffers on the rx ports. The strip moves the
-partitions, the corridor and the north edge upward, and it can move the pins along the south
-edge. Take the figures of the released LEF, not of this table, for the chip floorplan.
+The partition's core is sized for its cell growth up to routing and held under its die
+ceiling. Its routed utilization is 62.96% in the partition's sign-off of run 026.
 
 Pins
 ----
@@ -46,21 +50,21 @@ the block.
 
 South edge, west to east, in the PHY's order. Each lane's pins lie directly below the
 ``rx_`` pins of its partition, and the uplinks lie at the foot of the corridor. The x
-ranges are pin centres in run 022.
+ranges are pin centres in run 026.
 
 ===================================================== ======== ========================
 Pins                                                  Count    x (um)
 ===================================================== ======== ========================
-``rx0_data``, ``rx0_lock``, ``rx0_valid``             66       353.76 to 425.76
-``rx0_clk``                                           1        599.52
-``rx1_data``, ``rx1_lock``, ``rx1_valid``             66       1,219.68 to 1,291.68
-``rx1_clk``                                           1        1,465.44
+``rx0_clk``                                           1        284.64
+``rx0_data``, ``rx0_lock``, ``rx0_valid``             66       332.64 to 396.00
+``rx1_clk``                                           1        1,150.56
+``rx1_data``, ``rx1_lock``, ``rx1_valid``             66       1,198.56 to 1,261.92
 ``up0_data``, ``up0_valid``                           65       1,701.60 to 1,763.04
 ``up1_data``, ``up1_valid``                           65       1,775.52 to 1,836.96
-``rx2_data``, ``rx2_lock``, ``rx2_valid``             66       2,185.44 to 2,257.44
-``rx2_clk``                                           1        2,431.20
-``rx3_data``, ``rx3_lock``, ``rx3_valid``             66       3,051.36 to 3,123.36
-``rx3_clk``                                           1        3,297.12
+``rx2_clk``                                           1        2,116.32
+``rx2_data``, ``rx2_lock``, ``rx2_valid``             66       2,164.32 to 2,227.68
+``rx3_clk``                                           1        2,982.24
+``rx3_data``, ``rx3_lock``, ``rx3_valid``             66       3,030.24 to 3,093.60
 ===================================================== ======== ========================
 
 North edge, west to east. The clock, reset, strobe, register port and scan control sit
@@ -71,15 +75,15 @@ through the top strip.
 ===================================================== ======== ========================
 Pins                                                  Count    x (um)
 ===================================================== ======== ========================
-``scan_in[9:0]``, ``scan_out[9:0]`` (lane 0)          20       28.32 to 567.84
-``scan_in[19:10]``, ``scan_out[19:10]`` (lane 1)      20       894.24 to 1,433.76
+``scan_in[9:0]``, ``scan_out[9:0]`` (lane 0)          20       28.32 to 490.08
+``scan_in[19:10]``, ``scan_out[19:10]`` (lane 1)      20       894.24 to 1,356.00
 ``clk_core``, ``rst_n``, ``bx_strobe``                3        1,734.24 to 1,736.16
 ``cfg_ack``, ``cfg_addr``, ``cfg_rdata``,             83       1,737.12 to 1,815.84
 ``cfg_req``, ``cfg_wdata``, ``cfg_we``
 ``scan_clk``, ``scan_mode``, ``scan_en``              3        1,816.80 to 1,818.72
 ``scan_in[47:40]``, ``scan_out[47:40]`` (top)         16       1,819.68 to 1,834.08
-``scan_in[29:20]``, ``scan_out[29:20]`` (lane 2)      20       1,860.00 to 2,399.52
-``scan_in[39:30]``, ``scan_out[39:30]`` (lane 3)      20       2,725.92 to 3,265.44
+``scan_in[29:20]``, ``scan_out[29:20]`` (lane 2)      20       1,860.00 to 2,321.76
+``scan_in[39:30]``, ``scan_out[39:30]`` (lane 3)      20       2,725.92 to 3,187.68
 ===================================================== ======== ========================
 
 Clocks and port budgets
@@ -116,6 +120,12 @@ every port, scan shift                      ``scan_clk``     in, out      10 ns 
 ``rst_n``                                   none             in           5.0 ns
 =========================================== ================ ============ ======= ========
 
+Inside the block, each partition gives its scan ports 3.45 ns in the functional mode, which
+is the top's 3.1 ns and 0.35 ns for the wire and buffers across the top strip. Its chain 0
+counts from ``rx_clk`` at the partition's pin and its other chains from ``clk_core``. These
+budgets are stated in the partition's constraints and views, and you need them only for a
+flat check of the hierarchy.
+
 Every input is timed as driven by ``sg13g2_buf_4``, so you must drive each one at least
 that strongly. ``rst_n`` is asynchronous. Its path to the reset synchronizers is bounded
 at 5.0 ns and has no hold check. In scan shift ``rst_n`` is held at 1.
@@ -131,21 +141,27 @@ register port) their ``clk_core`` with the latency below, counted from the edge 
 block's ``clk_core`` pin. A difference in either direction comes out of the 2.2 ns and
 3.1 ns budgets, on one side of the pin or the other.
 
-======== ============== ================================== ============================== ===
-Corner   Conditions     ``clk_core`` latency to give        ``rxN_clk`` inside, for          Run
-                        outside                             reference only
-======== ============== ================================== ============================== ===
-slow     1.08 V, 125 C  2.515 ns                           1.10 ns mean, 1.17 ns latest    022
-typical  1.20 V, 25 C   1.622 ns                           0.70 ns mean                    022
-fast     1.32 V, -40 C  1.116 ns                           0.47 ns mean, 0.50 ns latest    022
-======== ============== ================================== ============================== ===
+======== ============== ================================ ================================
+Corner   Conditions     ``clk_core`` latency to give     ``rxN_clk`` mean inside, for
+                        outside, run 022                 reference only, run 026
+======== ============== ================================ ================================
+slow     1.08 V, 125 C  2.515 ns                         1.05 ns
+typical  1.20 V, 25 C   1.622 ns                         0.66 ns
+fast     1.32 V, -40 C  1.116 ns                         0.44 ns
+======== ============== ================================ ================================
 
-The ``clk_core`` latencies are the mean arrival at the top's registers that the sign-off
-run of record 022 reports for each corner. Flat timing of the same layouts gives 2.513 ns at
-the slow corner and 1.115 ns at the fast one. The plan in *Maryport-BXA specification*,
-section External clock latency, allowed 4.65 ns at the slow corner, and the routed tree came
-in far below it. The ``rxN_clk`` figures are from the partition's sign-off run and the flat
-timing of run 022.
+The ``clk_core`` latencies are still those of run 022. They are the mean arrival at the
+top's registers that the top's sign-off reported for each corner in run 022 (its
+``clock_arrival_clk_core_func`` figures), and flat timing of those layouts gave 2.513 ns at
+the slow corner and 1.115 ns at the fast one. Neither the top's sign-off nor flat timing
+ran on the layouts of run 026, in which the partitions sit 22.68 um higher. The plan in
+*Maryport-BXA specification*, section External clock latency, allowed 4.65 ns at the slow
+corner, and the routed tree of run 022 came in far below it.
+
+The ``rxN_clk`` figures are the mean arrival at the partition's rx registers, which the
+partition's sign-off reported in run 026 (its ``clock_arrival_rx_clk_func`` figures). The
+latest rx register was reached at 1.17 ns at the slow corner and 0.50 ns at the fast
+corner in flat timing of run 022.
 
 The lane inputs count from the ``rxN_clk`` edge at the block's own pin, with no latency,
 because the top has no register of that clock outside the partitions. The PHY must
@@ -199,27 +215,32 @@ Power
 
 The block has one supply, ``VDD`` at 1.2 V, and its ground ``VSS``. The top's grid ends in
 straps on TopMetal2, 10 um wide, which run west to east across the whole die and carry no
-signal. ``VDD`` and ``VSS`` alternate 30 um apart, 37 straps each at a 60 um pitch, the
-lowest ``VSS`` strap centred 19.56 um above the south edge and the lowest ``VDD`` strap
-49.56 um above it. Each strap is a pin of its net and reaches both the west and the east
-edge of the die. You connect the chip's supply ring to every strap at both ends. The
-partitions take their supply from these straps through their TopMetal1 pins.
+signal. ``VDD`` and ``VSS`` alternate 30 um apart at a 60 um pitch, 38 ``VSS`` straps
+centred from 19.56 to 2,239.56 um above the south edge and 37 ``VDD`` straps from 49.56 to
+2,209.56 um. Each strap is a pin of its net and reaches both the west and the east edge of
+the die. You connect the chip's supply ring to every strap at both ends. The partitions
+take their supply from these straps through their TopMetal1 pins.
+
+The ``VDD`` pin also has a TopMetal2 strap 2 um wide, centred 8.645 um above the south edge
+in the port strip, which joins the grid below it through vias. It ends 7.68 um inside the
+west and east edges, so the ring cannot reach it. Connect the ring to the 10 um straps.
 
 The static drop limit of 3% of the supply is shared between the levels, because their drops
 add: 1% in the top and 2% in a partition. The sign-off IR check feeds each net over its
 pins, so the drop along the TopMetal2 straps between the ring and the middle of the die is
 not in these figures. That drop belongs to the chip's own budget for the ring.
 
-================ ========== ============================== ==============================
-Level            Limit      ``VDD``                        ``VSS``
-================ ========== ============================== ==============================
-``bxa_top``      1%         0.105% (1.26 mV)               0.083% (0.99 mV)
-``bxa_lane``     2%         0.023% (0.28 mV)               0.024% (0.28 mV)
-================ ========== ============================== ==============================
+================ ========== ========================= ========================= ===
+Level            Limit      ``VDD``                   ``VSS``                   Run
+================ ========== ========================= ========================= ===
+``bxa_top``      1%         0.105% (1.26 mV)          0.083% (0.99 mV)          022
+``bxa_lane``     2%         0.026% (0.31 mV)          0.026% (0.31 mV)          026
+================ ========== ========================= ========================= ===
 
-These figures are from the sign-off runs of record 022, at the typical corner and the power
-of the workload run. The block then draws 245.3 mW, of which each partition takes 46.2 mW
-(``runs/signoff.csv``, run 022).
+These figures are from the sign-off runs named in the table, at the typical corner and the
+power of the workload run. In run 026 a partition draws 48.1 mW. The top's sign-off, which
+gives the figures of the whole block, did not run in run 026. In run 022 the block drew
+245.3 mW, of which each partition took 46.2 mW, and the top's drop is from that run.
 
 Metal fill
 ----------
@@ -242,12 +263,12 @@ Level        Chains       Ports                    Flops        Functional clock
 ============ ============ ======================== ============ =========================
 ``u_laneN``  chain 0      ``scan_in[10N]``,        608          ``rxN_clk``
                           ``scan_out[10N]``
-``u_laneN``  chains 1-9   ``scan_in[10N+9:10N+1]`` 560 or 561   ``clk_core``
+``u_laneN``  chains 1-9   ``scan_in[10N+9:10N+1]`` 571 or 572   ``clk_core``
 ``bxa_top``  chains 40-47 ``scan_in[47:40]``       655 or 656   ``clk_core``
 ============ ============ ======================== ============ =========================
 
-The lengths are those that the chain stitching gave in the build of run 022 (5,651 flops a
-partition and 5,246 in the top). The longest chain has 656 flops, so one load takes 656
+The lengths are those that the chain stitching gave in run 026 (5,749 flops a partition
+and 5,246 in the top). The longest chain has 656 flops, so one load takes 656
 cycles of ``scan_clk``.
 
 Shift mode. Set ``scan_mode`` and ``scan_en`` to 1 and hold ``rst_n`` at 1. Every flop then
@@ -260,7 +281,7 @@ of its chain, which can be a data register that reset does not clear, so it carr
 meaning outside shift.
 
 Capture is not a signed-off mode. The scan shift simulation passed every bit of every chain
-of both routed levels in run 022.
+of both routed levels in run 022. It was not run on the layouts of run 026.
 
 Hand-off files
 --------------
@@ -291,9 +312,17 @@ File                            Corners and modes        Content
 =============================== ======================== ===================================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each
-Liberty view is compared port by port with flat timing of its routed layout and parasitics.
-**Placeholder for the release: state here the tolerance of that comparison and the reason
-for it.**
+Liberty view is compared port by port with flat timing of its routed layout and parasitics
+(``make handoff-compare``), and a port passes when the two differ by at most 100 ps. The
+tolerance is needed because the partition's views are written from the flow's own
+extraction, whose slow-corner delays can read up to 2% apart from those of the sign-off
+parasitics. The comparison reports ``rst_n`` but does not judge it, because its bound
+ignores clock latency, which a view's setup arc cannot express. The reset is timed flat
+instead (``make flat-timing``), and you must not use the ``rst_n`` arc of a view for the
+reset's timing at the chip.
+
+The views of run 026 were not written and not compared, because the release run stopped
+after the partition's sign-off (see the last section).
 
 Limits and open items
 ---------------------
@@ -309,22 +338,34 @@ The design works within these stated limits:
   buffer to follow drift.
 * Calibration entries are not reset and must be written after power-up.
 
-These items are open in run 022 and listed in the project's open items:
+These items are open at release and listed in the project's open items. The rx port
+buffers and the partition's utilization, which were open in run 022, are closed.
 
 =================================== ========================================================
 Item                                State
 =================================== ========================================================
-Sign-off verdict                    OPEN at both levels
-Mutant score                        80% at each level against 85%
-Rx port buffers                     the 264 rx ports run into the partitions with no buffer
-                                    at the top, which the south row strip will mend
-Partition utilization               63.2% after routing against 62% within one point
+Sign-off verdict                    FAIL at the partition in run 026, only on the check of
+                                    its recorded figures, which still hold those of run 022.
+                                    Every design check passed. The top's sign-off waits for
+                                    the partition's and did not run, so the top's verdict
+                                    is still that of run 022 (OPEN).
+Mutant score of the top             25 of 30 (83.3%) against 85% (run 023). The partition
+                                    passes with 26 of 30 (86.7%) in run 026.
 Gray pointer buses                  four against eight, because the read pointer no longer
-                                    crosses (run 013 and ``runs/gray_buses.rst``)
+                                    crosses (run 013)
+SRAMs                               18 at ``BANKS`` = 2 against the 26 of ``BANKS`` = 4, the
+                                    size nearest the planned cell counts at the first
+                                    full-size synthesis (run 010)
+Flat hold in shift, slow corner     -0.125 ns at ``scan_out[20]`` (run 025). Chain 0 of each
+                                    partition ends on its rx tree and is judged flat against
+                                    the block's mean ``scan_clk`` arrival. The partition's
+                                    own sign-off holds ``scan_out[0]`` at +0.373 ns in run
+                                    026.
 =================================== ========================================================
 
 What was not checked: metal density, the kit's stricter antenna deck on the top's GDS, the
-drop along the TopMetal2 straps from the chip's ring, and timing in a capture mode. The
-bounded proofs of the elastic buffer show that an unread word can be overwritten when the
-rx clock runs far faster than ``clk_core`` for many cycles, which real clocks do not
-(run 013).
+drop along the TopMetal2 straps from the chip's ring, and timing in a capture mode. On the
+layouts of run 026 the top's sign-off, flat timing, the other scripts of the project's own
+checks and the hand-off views were not run. The bounded proofs of the elastic buffer show
+that an unread word can be overwritten when the rx clock runs far faster than ``clk_core``
+for many cycles, which real clocks do not (run 013).
