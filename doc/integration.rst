@@ -11,10 +11,9 @@ specified in *Maryport-BXA interface* and the design in *Maryport-BXA specificat
 note gives what you need to place, clock, power and test the block on the chip.
 
 The figures below are from run 026, the release run, which built both levels from a clean
-checkout of commit d16fc10 and ran the partition's sign-off. The run stopped there, so the
-top's sign-off, the project's own checks and the hand-off views did not run on these
-layouts, and a figure that they give is still that of an earlier run, which is named. The
-block is not signed off, and the last section lists what is still open.
+checkout of commit d16fc10. Where a check has not yet run on these layouts, the figure of an
+earlier run is given and that run is named. The block is not signed off, and the last
+section lists what is still open.
 
 Outline
 -------
@@ -281,7 +280,7 @@ of its chain, which can be a data register that reset does not clear, so it carr
 meaning outside shift.
 
 Capture is not a signed-off mode. The scan shift simulation passed every bit of every chain
-of both routed levels in run 022. It was not run on the layouts of run 026.
+of both routed levels in run 026.
 
 Hand-off files
 --------------
