@@ -152,15 +152,16 @@ fast     1.32 V, -40 C  1.116 ns                         0.44 ns
 The ``clk_core`` latencies are still those of run 022. They are the mean arrival at the
 top's registers that the top's sign-off reported for each corner in run 022 (its
 ``clock_arrival_clk_core_func`` figures), and flat timing of those layouts gave 2.513 ns at
-the slow corner and 1.115 ns at the fast one. Neither the top's sign-off nor flat timing
-ran on the layouts of run 026, in which the partitions sit 22.68 um higher. The plan in
+the slow corner and 1.115 ns at the fast one. The top's sign-off has not yet reported on the
+layouts of run 026, in which the partitions sit 22.68 um higher. Flat timing of run 026
+gives a mean of 2.548 ns at the slow corner and 1.063 ns at the fast one. The plan in
 *Maryport-BXA specification*, section External clock latency, allowed 4.65 ns at the slow
 corner, and the routed tree of run 022 came in far below it.
 
 The ``rxN_clk`` figures are the mean arrival at the partition's rx registers, which the
 partition's sign-off reported in run 026 (its ``clock_arrival_rx_clk_func`` figures). The
-latest rx register was reached at 1.17 ns at the slow corner and 0.50 ns at the fast
-corner in flat timing of run 022.
+latest rx register was reached at 1.110 ns at the slow corner and 0.466 ns at the fast
+corner in flat timing of run 026.
 
 The lane inputs count from the ``rxN_clk`` edge at the block's own pin, with no latency,
 because the top has no register of that clock outside the partitions. The PHY must
@@ -320,8 +321,9 @@ ignores clock latency, which a view's setup arc cannot express. The reset is tim
 instead (``make flat-timing``), and you must not use the ``rst_n`` arc of a view for the
 reset's timing at the chip.
 
-The views of run 026 were not written and not compared, because the release run stopped
-after the partition's sign-off (see the last section).
+In run 026 the worst difference outside ``rst_n`` was 64 ps, at ``cfg_rdata[2]`` of the
+partition in shift at the slow corner. The comparison still failed on ``rst_n``, whose arc
+the views relate to an rx clock and flat timing to ``clk_core``.
 
 Limits and open items
 ---------------------
@@ -345,9 +347,9 @@ Item                                State
 =================================== ========================================================
 Sign-off verdict                    FAIL at the partition in run 026, only on the check of
                                     its recorded figures, which still hold those of run 022.
-                                    Every design check passed. The top's sign-off waits for
-                                    the partition's and did not run, so the top's verdict
-                                    is still that of run 022 (OPEN).
+                                    Every design check passed. The top's sign-off had not
+                                    reported on run 026, and its verdict in run 022 was
+                                    OPEN.
 Mutant score of the top             25 of 30 (83.3%) against 85% (run 023). The partition
                                     passes with 26 of 30 (86.7%) in run 026.
 Gray pointer buses                  four against eight, because the read pointer no longer
@@ -355,7 +357,7 @@ Gray pointer buses                  four against eight, because the read pointer
 SRAMs                               18 at ``BANKS`` = 2 against the 26 of ``BANKS`` = 4, the
                                     size nearest the planned cell counts at the first
                                     full-size synthesis (run 010)
-Flat hold in shift, slow corner     -0.125 ns at ``scan_out[20]`` (run 025). Chain 0 of each
+Flat hold in shift, slow corner     -0.125 ns at ``scan_out[20]`` (run 026). Chain 0 of each
                                     partition ends on its rx tree and is judged flat against
                                     the block's mean ``scan_clk`` arrival. The partition's
                                     own sign-off holds ``scan_out[0]`` at +0.373 ns in run
@@ -363,8 +365,8 @@ Flat hold in shift, slow corner     -0.125 ns at ``scan_out[20]`` (run 025). Cha
 =================================== ========================================================
 
 What was not checked: metal density, the kit's stricter antenna deck on the top's GDS, the
-drop along the TopMetal2 straps from the chip's ring, and timing in a capture mode. On the
-layouts of run 026 the top's sign-off, flat timing, the other scripts of the project's own
-checks and the hand-off views were not run. The bounded proofs of the elastic buffer show
-that an unread word can be overwritten when the rx clock runs far faster than ``clk_core``
-for many cycles, which real clocks do not (run 013).
+drop along the TopMetal2 straps from the chip's ring, and timing in a capture mode. The top's
+sign-off had not reported on the layouts of run 026 when these notes were written. The
+bounded proofs of the elastic buffer show that an unread word can be overwritten when the
+rx clock runs far faster than ``clk_core`` for many cycles, which real clocks do not
+(run 013).
