@@ -239,7 +239,7 @@ Level            Limit      ``VDD``                   ``VSS``                   
 
 These figures are from the sign-off runs named in the table, at the typical corner and the
 power of the workload run. In run 026 a partition draws 48.1 mW. The top's sign-off, which
-gives the figures of the whole block, did not run in run 026. In run 022 the block drew
+gives the figures of the whole block, had not reported on run 026. In run 022 the block drew
 245.3 mW, of which each partition took 46.2 mW, and the top's drop is from that run.
 
 Metal fill
