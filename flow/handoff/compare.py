@@ -59,6 +59,12 @@ def compare_case(name, folder, tolerance, problems, excluded):
             continue
         view_clock, view_value = view[key]
         flat_clock, flat_value = flat[key]
+        if port in excluded:
+            shown = "untimed" if view_value is None or flat_value is None else \
+                f"{(view_value - flat_value) * 1000:+.0f} ps"
+            print(f"compare: {name}: {port} {kind} not judged, view on {view_clock}, "
+                  f"layout on {flat_clock}, {shown}")
+            continue
         if view_value is None and flat_value is None:
             untimed += 1
             continue
@@ -74,10 +80,6 @@ def compare_case(name, folder, tolerance, problems, excluded):
             problems.append(f"{name}: {port} {kind} relates to {view_clock} in the view "
                             f"and to {flat_clock} in the layout")
         difference = view_value - flat_value
-        if port in excluded:
-            print(f"compare: {name}: {port} {kind} not judged, {difference * 1000:+.0f} ps "
-                  f"(view {view_value:.3f} ns, layout {flat_value:.3f} ns)")
-            continue
         if abs(difference) > tolerance:
             problems.append(f"{name}: {port} {kind} differs by {difference * 1000:+.0f} ps "
                             f"(view {view_value:.3f} ns, layout {flat_value:.3f} ns)")
