@@ -1,20 +1,40 @@
 name,figure,value
-bxa_lane,bench_cycles,5600
+bxa_lane,bench_cycles,5408
 bxa_lane,bench_hits_lost,0
 bxa_lane,bench_hits_per_bank_cycle,0.25
-bxa_lane,cell_area_um2,616214
-bxa_lane,core_area_um2,1.49505e+06
-bxa_lane,die_area_um2,1.53607e+06
-bxa_lane,excepted_endpoints,4196
+bxa_lane,bench_skew_lane0_lost,0
+bxa_lane,bench_skew_lane0_moves,1
+bxa_lane,bench_skew_lane0_repeated,0
+bxa_lane,bench_skew_lane0_words_in,1467
+bxa_lane,bench_skew_lane0_words_out,1467
+bxa_lane,bench_skew_lane1_lost,0
+bxa_lane,bench_skew_lane1_moves,1
+bxa_lane,bench_skew_lane1_repeated,0
+bxa_lane,bench_skew_lane1_words_in,1458
+bxa_lane,bench_skew_lane1_words_out,1458
+bxa_lane,bench_skew_lane2_lost,0
+bxa_lane,bench_skew_lane2_moves,1
+bxa_lane,bench_skew_lane2_repeated,0
+bxa_lane,bench_skew_lane2_words_in,1482
+bxa_lane,bench_skew_lane2_words_out,1482
+bxa_lane,bench_skew_lane3_lost,0
+bxa_lane,bench_skew_lane3_moves,1
+bxa_lane,bench_skew_lane3_repeated,0
+bxa_lane,bench_skew_lane3_words_in,1470
+bxa_lane,bench_skew_lane3_words_out,1470
+bxa_lane,cell_area_um2,630304
+bxa_lane,core_area_um2,1.52229e+06
+bxa_lane,die_area_um2,1.56383e+06
+bxa_lane,excepted_endpoints,4392
 bxa_lane,exceptions,20
-bxa_lane,hold_slack_ns,0.101011
+bxa_lane,hold_slack_ns,0.102885
 bxa_lane,max_delays_ns,5
 bxa_lane,period_ns,6.237
-bxa_lane,power_mw,46.1973
-bxa_lane,setup_slack_ns,0.023864
-bxa_lane,synth_cells,28003
-bxa_lane,timed_endpoints,27422
-bxa_lane,wire_length_um,2.10206e+06
+bxa_lane,power_mw,48.1294
+bxa_lane,setup_slack_ns,0.024948
+bxa_lane,synth_cells,28659
+bxa_lane,timed_endpoints,28010
+bxa_lane,wire_length_um,2.17603e+06
 bxa_top,bench_cycles,5600
 bxa_top,bench_hits_lost,0
 bxa_top,bench_hits_per_bank_cycle,0.25
