@@ -1,5 +1,5 @@
 025 Port buffers, partition size, extraction corners and the read-data pin limit
-===============================================================================
+================================================================================
 
 This run rebuilt both levels after the RTL fixes of run 023 (counted faults at a hold, the
 calibration write acknowledge and the eight-run merge store) and four changes to the flow
