@@ -1,5 +1,42 @@
 # Top's additions on the global routes
 
+# Antenna diodes at the partitions
+# The partition's LEF carries no antenna values, so the router's antenna repair sees no gate
+# behind a partition input and no driver behind a partition output. Put a diode beside each
+# partition input and beside each top gate that a partition output drives, before the repair
+# legalizes them.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diode_count 0
+proc add_partition_diode {block master net x y} {
+  upvar diode_count count
+  set diode [odb::dbInst_create $block $master "partition_diode_$count"]
+  $diode setLocation [expr {round($x)}] [expr {round($y)}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr count
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_partition_diode $block $diode_master $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        if {[[$load_inst getMaster] getName] eq $partition_master} continue
+        lassign [$load getAvgXY] found x y
+        add_partition_diode $block $diode_master $net $x $y
+      }
+    }
+  }
+}
+global_connect
+puts "global_route_post: $diode_count antenna diodes at partition inputs and at the gates that partition outputs drive"
+
 # Shift clock balance with the partitions
 # In shift, scan_clk reaches each partition's registers through the partition's own test
 # clock mux and tree, which its shift view gives as the clock tree path from its scan_clk
