@@ -572,7 +572,10 @@ Run                         What it covers
                             after each reset ends. ``reset_core`` also checks that the
                             lane is on time in every window after its release, and
                             sends 66,000 unlocked hits to one lane, so that
-                            ``UNLOCKED_HITS`` saturates at 65535
+                            ``UNLOCKED_HITS`` saturates at 65535. Here and in
+                            ``lane_refused`` and ``cores_in_reset``, ``LATE0`` to
+                            ``LATE3`` must read 0 at the end, because a core soft
+                            reset stops a lane's records but delays none
 ``lane_refused``            register accesses to a lane while its core domain is in
                             reset, entering it and leaving it, checking ``REFUSED``, and
                             calibration writes zero to three cycles after a core soft

@@ -5,6 +5,7 @@
   int drain_crossings = 36;
   bit account_lane [LANES] = '{1'b1, 1'b1, 1'b1, 1'b1};
   bit top_late_allowed = 1'b0;
+  bit records_on_time = 1'b0;
   bit events_compared = 1'b0;
   int number_base = 1000;
   bit require_drops = 1'b0;
@@ -116,6 +117,15 @@
     drops = int'(unlocked + range + early + late + slot_full + queue_full + reused);
     $display("bench: lane %0d sent %0d hits, %0d delivered; counters HITS %0d PILEUP %0d UNLOCKED_HITS %0d RANGE %0d EARLY %0d LATE %0d SLOT_FULL %0d QUEUE_FULL %0d REUSED %0d, top LATE %0d",
              lane, generated[lane] + range_expected[lane], delivered[lane], hits, pileup, unlocked, range, early, late, slot_full, queue_full, reused, top_late);
+
+    // A core reset stops a lane's records but never delays one, so at this load none may be
+    // counted late, not even the first record after the release, which the engine of an
+    // older window meets at the head of the lane and must leave for its own event.
+    if (records_on_time) begin
+      if (top_late != 0) report_error($sformatf("top LATE%0d is %0d, though every record of lane %0d was offered in its window", lane, top_late, lane));
+      else $display("bench: lane %0d, no record counted late", lane);
+    end
+
     if (!account_lane[lane]) begin
       $display("bench: lane %0d was reset in this run, its counters are not balanced against the stimulus", lane);
       return;
@@ -579,6 +589,7 @@
     int released;
     int released_at;
     bit [31:0] value;
+    records_on_time = 1'b1;
     bring_up();
     write_window(lane, 200, 900);
     start_traffic();
@@ -633,6 +644,7 @@
 
   // Access each lane while its core is in reset
   task automatic run_lane_refused();
+    records_on_time = 1'b1;
     bring_up();
     start_traffic();
     wait_crossings(40);
@@ -688,6 +700,7 @@
 
   // Hold every lane's core in reset
   task automatic run_cores_in_reset();
+    records_on_time = 1'b1;
     bring_up();
     start_traffic();
     wait_crossings(80);
