@@ -72,47 +72,52 @@ set shift_gap [expr {$partition_arrival - $top_arrival}]
 puts [format "global_route_post: in shift the partitions' registers see scan_clk at %.3f ns (%.3f ns inside), the top's at %.3f ns" \
   $partition_arrival $partition_insertion $top_arrival]
 
-# Find the top's test clock mux and its scan_clk input, behind the port's buffers
+# Find the top's test clock muxes and their scan_clk inputs, behind the port's buffers.
+# Repair can clone the mux, so every copy gets its own chain.
 set nets [list [[$block findBTerm scan_clk] getNet]]
-set scan_pin ""
+set scan_pins {}
 while {[llength $nets]} {
   set nets [lassign $nets net]
   foreach load [$net getITerms] {
     if {[$load isOutputSignal]} continue
     set master [[[$load getInst] getMaster] getName]
     if {[string match sg13g2_mux2_* $master]} {
-      set scan_pin $load
-    } elseif {[string match sg13g2_buf_* $master]} {
+      lappend scan_pins $load
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
       foreach output [[$load getInst] getITerms] {
         if {[$output isOutputSignal]} { lappend nets [$output getNet] }
       }
     }
   }
 }
-if {$scan_pin eq ""} {
+if {![llength $scan_pins]} {
   error "global_route_post: no test clock mux on scan_clk"
 }
 
-# Chain delay cells ahead of the mux pin, kept from repair
+# Chain delay cells ahead of each mux pin, kept from repair
 set delay_master [[ord::get_db] findMaster $shift_balance_cell]
-lassign [$scan_pin getAvgXY] found x y
-set chain 0
-while {$shift_gap - $chain * $shift_balance_step > $shift_balance_step / 2} {
-  set source_net [$scan_pin getNet]
-  set cell [odb::dbInst_create $block $delay_master "shift_balance_$chain"]
-  set net [odb::dbNet_create $block "shift_balance_net_$chain"]
-  $cell setLocation [expr {round($x)}] [expr {round($y)}]
-  $cell setPlacementStatus PLACED
-  $scan_pin disconnect
-  [$cell findITerm A] connect $source_net
-  [$cell findITerm X] connect $net
-  $scan_pin connect $net
-  incr chain
-}
-for {set index 0} {$index < $chain} {incr index} {
-  [$block findInst shift_balance_$index] setDoNotTouch 1
+set cells 0
+set mux_index 0
+foreach scan_pin $scan_pins {
+  lassign [$scan_pin getAvgXY] found x y
+  set chain 0
+  while {$shift_gap - $chain * $shift_balance_step > $shift_balance_step / 2} {
+    set source_net [$scan_pin getNet]
+    set cell [odb::dbInst_create $block $delay_master "shift_balance_${mux_index}_$chain"]
+    set net [odb::dbNet_create $block "shift_balance_net_${mux_index}_$chain"]
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+    $cell setPlacementStatus PLACED
+    $scan_pin disconnect
+    [$cell findITerm A] connect $source_net
+    [$cell findITerm X] connect $net
+    $scan_pin connect $net
+    $cell setDoNotTouch 1
+    incr chain
+    incr cells
+  }
+  incr mux_index
 }
 global_connect
 read_mode func
-puts [format "global_route_post: %d delay cells, about %.2f ns, on scan_clk into the top's mux" $chain \
-  [expr {$chain * $shift_balance_step}]]
+puts [format "global_route_post: %d delay cells, about %.2f ns, on scan_clk into each of the top's %d muxes" \
+  $cells [expr {$chain * $shift_balance_step}] [llength $scan_pins]]
