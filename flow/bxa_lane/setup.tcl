@@ -39,8 +39,9 @@ set scan_sync_first_stage {*.stage1*}
 # Clock tree and repair
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-# Delay cells for the shift balance, with their delay at the slow corner and a light load
-set shift_balance_cells {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd1_1 0.28}
+# A delay cell for the shift balance takes about 0.58 ns at the slow corner with a light load
+set shift_balance_cell sg13g2_dlygate4sd3_1
+set shift_balance_step 0.58
 set setup_margin 0.05
 # Hold into the SRAMs and across the derates needs more than a token margin at the fast corner
 set hold_margin 0.08
