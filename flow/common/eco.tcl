@@ -61,22 +61,16 @@ if {$antenna_nets > 0} {
 check_placement -verbose
 
 # Extract the final routes. Where the diodes and their reroutes broke setup or slew, repair
-# in an incremental session and check the antennas again, for up to three rounds, because
-# each reroute moves some wires again.
-set round 0
-while 1 {
-  extract_parasitics -ext_model_file $views/IHP_rcx_patterns.rules
-  set spef $stage_dir/rerouted.spef
-  write_spef $spef
-  read_corner_parasitics $spef
-  read_mode func
-  set rerouted_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set rerouted_slew [sta::max_slew_violation_count]
-  puts [format "eco: rerouted after %d repair rounds, func setup wns %.3f ns, %d slew violations" \
-    $round $rerouted_setup $rerouted_slew]
-  if {($rerouted_setup >= 0.0 && $rerouted_slew == 0) || $round == 3} break
-  incr round
-
+# once more in an incremental session and check the antennas again.
+extract_parasitics -ext_model_file $views/IHP_rcx_patterns.rules
+set spef $stage_dir/rerouted.spef
+write_spef $spef
+read_corner_parasitics $spef
+read_mode func
+set rerouted_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set rerouted_slew [sta::max_slew_violation_count]
+puts [format "eco: rerouted, func setup wns %.3f ns, %d slew violations" $rerouted_setup $rerouted_slew]
+if {$rerouted_setup < 0.0 || $rerouted_slew > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_buffer_removal
@@ -93,7 +87,7 @@ while 1 {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
-    puts "eco: $antenna_nets nets above the antenna ratio in repair round $round, [check_antennas] left"
+    puts "eco: $antenna_nets nets above the antenna ratio after the second repair, [check_antennas] left"
   }
   check_placement -verbose
 }
