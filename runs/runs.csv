@@ -41,3 +41,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 025,2026-12-22,bxa_top,global_route,-8.100,-4227.984,0.061,,,8003681
 026,2026-12-22,bxa_lane,signoff,0.025,0.000,0.103,,,1563831
 026,2026-12-22,bxa_top,signoff,0.044,0.000,0.109,,,8003681
+027,2026-12-23,bxa_top,slack,0.085,0.000,0.114,,,8003681
+027,2026-12-23,bxa_top,mutants,,,,,,
+027,2026-12-23,bxa_top,eco,-0.313,-3.765,0.137,,,8003681

@@ -35,19 +35,19 @@ bxa_lane,setup_slack_ns,0.024948
 bxa_lane,synth_cells,28659
 bxa_lane,timed_endpoints,28010
 bxa_lane,wire_length_um,2.17603e+06
-bxa_top,bench_cycles,5600
+bxa_top,bench_cycles,5408
 bxa_top,bench_hits_lost,0
 bxa_top,bench_hits_per_bank_cycle,0.25
-bxa_top,cell_area_um2,578549
-bxa_top,core_area_um2,7.79619e+06
-bxa_top,die_area_um2,7.88363e+06
-bxa_top,excepted_endpoints,16
+bxa_top,cell_area_um2,585750
+bxa_top,core_area_um2,7.91572e+06
+bxa_top,die_area_um2,8.00368e+06
+bxa_top,excepted_endpoints,22
 bxa_top,exceptions,8
-bxa_top,hold_slack_ns,0.09578
+bxa_top,hold_slack_ns,0.114193
 bxa_top,max_delays_ns,5
 bxa_top,period_ns,6.237
-bxa_top,power_mw,245.314
-bxa_top,setup_slack_ns,0.066375
+bxa_top,power_mw,62.4902
+bxa_top,setup_slack_ns,0.084775
 bxa_top,synth_cells,23995
-bxa_top,timed_endpoints,22728
-bxa_top,wire_length_um,3.35386e+06
+bxa_top,timed_endpoints,22731
+bxa_top,wire_length_um,3.48562e+06
