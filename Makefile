@@ -41,6 +41,7 @@ extra_floorplan = flow/$(1)/pdn.tcl
 extra_cts = $(wildcard flow/$(1)/cts_post.tcl tools/hooks/cts.tcl)
 extra_global_route = $(wildcard flow/$(1)/global_route_post.tcl)
 extra_detail_route = $(B)/$(1)/global_route/global_route.guide
+extra_final = $(wildcard flow/$(1)/final_pre.tcl)
 stage_output = $(B)/$(1)/$(2)/$(or $(output_$(2)),$(2).def)
 
 all: bxa_lane bxa_top

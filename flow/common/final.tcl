@@ -10,6 +10,11 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Level's own edits to the finished layout
+if {[file exists flow/$::env(LEVEL)/final_pre.tcl]} {
+  source flow/$::env(LEVEL)/final_pre.tcl
+}
+
 # Write the layout and the netlist before extraction
 write_def $stage_dir/final.def
 write_verilog -remove_cells $fill_cells $stage_dir/final.v
