@@ -46,7 +46,7 @@ bxa_top,exceptions,8
 bxa_top,hold_slack_ns,0.114193
 bxa_top,max_delays_ns,5
 bxa_top,period_ns,6.237
-bxa_top,power_mw,62.4902
+bxa_top,power_mw,255.008
 bxa_top,setup_slack_ns,0.084775
 bxa_top,synth_cells,23995
 bxa_top,timed_endpoints,22731
