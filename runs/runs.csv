@@ -44,3 +44,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027,2026-12-23,bxa_top,slack,0.085,0.000,0.114,,,8003681
 027,2026-12-23,bxa_top,mutants,,,,,,
 027,2026-12-23,bxa_top,eco,-0.313,-3.765,0.137,,,8003681
+028,2026-12-23,bxa_lane,signoff,0.025,0.000,0.103,,,1563831
+028,2026-12-23,bxa_top,signoff,0.085,0.000,0.114,,1,8003681
+029,2026-12-23,bxa_lane,signoff,0.025,0.000,0.103,,0,1563831
+029,2026-12-23,bxa_top,signoff,0.085,0.000,0.114,,0,8003681
