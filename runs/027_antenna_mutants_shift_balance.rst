@@ -70,7 +70,7 @@ tree measures the functional gap on placement estimates, and the estimate of the
 The balance was moved to the global routes and measured in shift. There it put one delay
 cell ahead of the core mux (the rx tree then arrived later, not earlier), and the routed
 partition's skew came to 0.338 ns in the flow's extraction. On the partition views that it
-gave, the top's tree builder copied the top's test clock mux (``CTS-0908``), which split the
+gave, the top's tree builder copied the top's test clock mux, which split the
 core tree into two that launched and captured 0.35 ns apart. With copies turned off the top
 still missed setup after its routed repair:
 
