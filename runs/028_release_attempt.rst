@@ -24,7 +24,7 @@ found one TopMetal2 spacing error across the whole core:
      fail power_mw: 255.01, recorded as 62.49 (within 1.25)
 
 The power grid adds a VDD strap 2 um wide at 8.645 um in the port strip, for the rails whose
-straps the partitions cut short (``PDN-0263``). Its upper edge stood 4.915 um below the
+straps the partitions cut short. Its upper edge stood 4.915 um below the
 first 10 um VSS strap, which needs 5 um. Moving every TopMetal2 strap up by 0.4 um at the
 floorplan was tried first: the placement that followed missed the placement gate by
 -0.960 ns, so it was taken back. The fix that stands raises only the first VSS strap's lower
