@@ -40,6 +40,7 @@ script = $(firstword $(wildcard flow/$(1)/$(2).tcl flow/common/$(2).tcl))
 extra_floorplan = flow/$(1)/pdn.tcl
 extra_cts = $(wildcard flow/$(1)/cts_post.tcl tools/hooks/cts.tcl)
 extra_global_route = $(wildcard flow/$(1)/global_route_post.tcl)
+extra_eco = $(wildcard flow/$(1)/eco_balance.tcl)
 extra_detail_route = $(B)/$(1)/global_route/global_route.guide
 extra_final = $(wildcard flow/$(1)/final_pre.tcl)
 stage_output = $(B)/$(1)/$(2)/$(or $(output_$(2)),$(2).def)

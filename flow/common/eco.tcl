@@ -34,6 +34,9 @@ puts "eco: routed, [join [summary] "\neco: routed, "]"
 # the functional mode closes.
 global_route
 global_route -start_incremental
+if {[file exists flow/$::env(LEVEL)/eco_balance.tcl]} {
+  source flow/$::env(LEVEL)/eco_balance.tcl
+}
 read_mode shift
 repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down
 read_mode func
