@@ -76,6 +76,11 @@ set shift_balance_cell sg13g2_dlygate4sd3_1
 set shift_balance_step 0.58
 set setup_margin 0.05
 set hold_margin 0.08
+# scan_clk to the partitions: a root at the port, a buffer for each half of the row and one
+# above each partition pin
+array set scan_clk_buffer_cells {root sg13g2_buf_16 half sg13g2_buf_16 leaf sg13g2_buf_8}
+set scan_clk_row_height 3780
+set partition_halo_dbu [expr {round($partition_halo * 1000)}]
 
 # Routing
 # The corridor's mouth carries about 550 nets north to south on Metal2, Metal4 and TopMetal1,
