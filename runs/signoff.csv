@@ -22,32 +22,32 @@ bxa_lane,bench_skew_lane3_moves,1
 bxa_lane,bench_skew_lane3_repeated,0
 bxa_lane,bench_skew_lane3_words_in,1470
 bxa_lane,bench_skew_lane3_words_out,1470
-bxa_lane,cell_area_um2,630304
+bxa_lane,cell_area_um2,630421
 bxa_lane,core_area_um2,1.52229e+06
 bxa_lane,die_area_um2,1.56383e+06
 bxa_lane,excepted_endpoints,4392
 bxa_lane,exceptions,20
-bxa_lane,hold_slack_ns,0.102885
+bxa_lane,hold_slack_ns,0.10287
 bxa_lane,max_delays_ns,5
 bxa_lane,period_ns,6.237
-bxa_lane,power_mw,48.1294
-bxa_lane,setup_slack_ns,0.024948
+bxa_lane,power_mw,48.1299
+bxa_lane,setup_slack_ns,0.025078
 bxa_lane,synth_cells,28659
 bxa_lane,timed_endpoints,28010
-bxa_lane,wire_length_um,2.17603e+06
+bxa_lane,wire_length_um,2.1764e+06
 bxa_top,bench_cycles,5408
 bxa_top,bench_hits_lost,0
 bxa_top,bench_hits_per_bank_cycle,0.25
-bxa_top,cell_area_um2,585750
+bxa_top,cell_area_um2,590212
 bxa_top,core_area_um2,7.91572e+06
 bxa_top,die_area_um2,8.00368e+06
 bxa_top,excepted_endpoints,22
 bxa_top,exceptions,8
-bxa_top,hold_slack_ns,0.114193
+bxa_top,hold_slack_ns,0.104526
 bxa_top,max_delays_ns,5
 bxa_top,period_ns,6.237
-bxa_top,power_mw,255.008
-bxa_top,setup_slack_ns,0.084775
+bxa_top,power_mw,257.34
+bxa_top,setup_slack_ns,0.107554
 bxa_top,synth_cells,23995
 bxa_top,timed_endpoints,22731
-bxa_top,wire_length_um,3.48562e+06
+bxa_top,wire_length_um,3.42081e+06
