@@ -525,6 +525,17 @@ clock tree and one level, holds at most 1,000 flops and is stitched by location 
 global placement. No chain ends on the first stage of a synchronizer. The adjudicators'
 clock gates take ``scan_en`` as their test enable.
 
+In shift, ``scan_clk`` is one clock over both levels, so its skew is held like the
+functional clocks': 0.5 ns within a partition. The top drives it from its pin through a
+fixed buffer distribution, a buffer beside the pin and one for each half of the row of
+partitions, each feeding a buffer just above a partition's ``scan_clk`` pin, which repair
+does not change. In each partition ``scan_clk`` reaches both test clock muxes, and the rx
+tree, short for the PHY's sake, would reach its flops about 1.1 ns before the core tree at
+the slow corner. Delay cells ahead of the rx mux's ``scan_clk`` input make up the gap: one
+at the clock tree from the placement estimate, and the rest on the routed layout, measured
+in shift. The functional clocks do not pass them. Delay cells ahead of the top's own mux then bring the
+top's flops to the partitions' mean ``scan_clk`` arrival.
+
 ============ ======== ===================================================
 Level        Chains   Use
 ============ ======== ===================================================
