@@ -19,7 +19,8 @@ $(ECO1_SRC)/design.json: $(ECO1)/src.sum
 	  echo "eco1: applying $$patch"; \
 	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
-	sed -i -e 's,"\(rtl\|tb\|model\)/,"$(ECO1_SRC)/\1/,g' $(ECO1_SRC)/design.json $(ECO1_SRC)/designs/bxa_lane.json
+	sed -i -e 's,"\(rtl\|tb\|model\)/,"$(ECO1_SRC)/\1/,g' -e 's,"tb","$(ECO1_SRC)/tb",g' \
+	   $(ECO1_SRC)/design.json $(ECO1_SRC)/designs/bxa_lane.json
 
 eco1-src: $(ECO1_SRC)/design.json
 .PHONY: eco1-src
