@@ -135,6 +135,31 @@ from -1024 to -1 moves the hit to the previous crossing (time ``t + 1024``), 0 t
 keeps it, and 1024 to 2047 moves it to the next crossing (time ``t - 1024``). A hit
 whose result lies outside -1024 to 2047 is dropped and counted as out of range.
 
+TOT threshold
+-------------
+
+From release 1.2 each lane selects out the hits whose TOT (bits 10:2 of the hit record)
+is below its ``TOT_MIN`` register. The selection is made after walk correction, at the
+bank router's input (the cut), before a hit enters its bank's write queue. A hit selected
+out is counted in ``LOW_TOT`` and in no other counter. It is not a lost hit, so it sets
+no ``dropped`` flag in any lane header and no ``flagged`` bit in any event, and it takes
+no part in the pileup tag. ``TOT_MIN`` = 0, its reset value, keeps every hit, and the lane
+then behaves exactly as in release 1.1.
+
+The lane applies its drop rules in this order, and a hit is counted by the first rule
+that drops it: not locked (``UNLOCKED_HITS``), out of range (``RANGE``), TOT below
+``TOT_MIN`` (``LOW_TOT``), full write queue (``QUEUE_FULL``), then at the bank early,
+late or slot full. A hit that reaches the cut has passed the first two rules, and one
+that passes the cut is stored or dropped by the later rules as in release 1.1.
+
+Each hit is judged once, in the cycle in which it passes the cut, against the value of
+``TOT_MIN`` in that cycle. A hit that passed the cut before a write to ``TOT_MIN`` is
+stored, adjudicated and sent as it stands. A hit passes the cut three cycles before its
+bank writes it when it meets no contention, that is 12 + d or 13 + d core cycles after its
+word reaches the lane's pins, with d the buffer's synchronized difference (``STATE`` bits
+7:4, see *Maryport-BXA specification*, section Latency). With the buffer centred (d = 2)
+this is 14 or 15 cycles.
+
 Slot link (``slot_``)
 ---------------------
 
@@ -259,6 +284,7 @@ Address   Name           Acc  Content
 0x0002    STATUS         RO   bits 3:0 lane rx domain in reset; bits 11:8 lane core domain in reset
 0x0003    BX_PRESET      RW   write: the next strobe starts crossing ``wdata[11:0]``; read: last crossing started
 0x0004    REFUSED        RW   bit 0 set when an access to a lane in reset was refused; bit 16+N set for lane N; writing 1 to bit 0 clears all
+0x0005    REVISION       RO   1 from release 1.2 (ECO 1); release 1.1 reads 0 here, as an unused address
 0x0008    EVENTS0        RC   events written to queue 0
 0x0009    EVENTS1        RC   events written to queue 1
 0x000A    DROPPED0       RC   events dropped whole in queue 0
@@ -273,6 +299,7 @@ Address   Name           Acc  Content
 ========= ============== ==== ===========================================================
 0x000     WINDOW         RW   bits 9:0 ``win_lo``, bits 25:16 ``win_hi``; reset ``win_lo`` 384, ``win_hi`` 639
 0x001     STATE          RO   bit 0 aligner locked; bit 1 buffer running; bits 7:4 buffer depth (synchronized difference)
+0x002     TOT_MIN        RW   bits 8:0 TOT threshold at the cut, from release 1.2; reset 0
 0x010     MOVES          RC   elastic buffer moves (skips and holds)
 0x011     RESTARTS       RC   elastic buffer restarts
 0x012     OVERFLOWS      RC   elastic buffer overflows
@@ -287,6 +314,7 @@ Address   Name           Acc  Content
 0x01B     REUSED         RC   hits lost unread when their slot reopened
 0x01C     HITS           RC   hits written to the banks
 0x01D     PILEUP         RC   hits tagged as pileup
+0x01E     LOW_TOT        RC   hits selected out at the cut because their TOT is below ``TOT_MIN``, from release 1.2
 0x400     CAL_LO         RW   0x400 to 0x5FF: calibration of chips 0-1, entry ``chip[0]*256 + pixel``
 0x600     CAL_HI         RW   0x600 to 0x7FF: calibration of chips 2-3, entry ``chip[0]*256 + pixel``
 ========= ============== ==== ===========================================================
@@ -325,6 +353,14 @@ Bank write and slot read-out in one cycle   The write wins while the bank's writ
                                             holds two or more hits, else the read-out.
 Two hits for one bank in one cycle          Both enter the write queue, the low half first.
 Hit for a full write queue                  The hit is dropped and counted in QUEUE_FULL.
+``TOT_MIN`` write and a hit at the cut      A hit that passes the cut in the cycle in
+                                            which the lane drives ``cfg_ack`` for the
+                                            write, or later, is judged against the new
+                                            value, and an earlier hit against the old
+                                            one. At the top's port that cycle is two
+                                            cycles before ``cfg_ack``.
+Two hits below ``TOT_MIN`` in one word      Both are selected out in one cycle, and
+                                            ``LOW_TOT`` counts 2.
 =========================================== ==============================================
 
 Resets
@@ -356,7 +392,9 @@ record from that lane, flags the lane in every event, and refuses register acces
 it. A calibration write that reached the SRAM in the cycle in which ``cfg_core_reset``
 rose is still acknowledged by the lane in the next cycle, and the top takes that
 acknowledge, because the calibration SRAMs are not reset and the entry has changed. Core soft reset clears the lane's counters, slots and queues; the rx domain keeps
-running and the elastic buffer restarts when the core leaves reset.
+running and the elastic buffer restarts when the core leaves reset. From release 1.2 it
+also clears ``TOT_MIN``, so the lane keeps every hit after the reset until ``TOT_MIN`` is
+written again, and clears ``LOW_TOT`` with the other counters.
 
 A lane's rx soft reset (``LANE_RESET`` bits 3:0) first makes the elastic buffer's read
 side output idle words, from the cycle after ``cfg_rx_reset`` rises at the lane, then

@@ -7,6 +7,9 @@ block has two levels. The lane partition ``bxa_lane`` is hardened once and place
 times (``u_lane0`` to ``u_lane3``), and the top ``bxa_top`` holds the bunch counter, the
 register decode, the event builder and the two event queues.
 
+This document describes release 1.2, which is release 1.1 with ECO 1: a TOT threshold in
+each lane and a revision register at the top (section ECO 1).
+
 The ports, word formats and registers, and the outcome of requests that meet on one
 resource, are given in *Maryport-BXA interface* and are not repeated here. Times are in
 core cycles (6.237 ns in the constraints) unless stated, and a crossing is four core
@@ -41,7 +44,8 @@ Frame aligner                   finds the header word of each crossing and tags 
 Walk correction (two)           one per half word, each with a 256x64 calibration        6
                                 SRAM, two pixels per word
 Bank router                     selects bank ``(chip * 256 + pixel) mod BANKS``, up to   1
-                                two hits per cycle
+                                two hits per cycle, and selects out hits whose TOT is
+                                below ``TOT_MIN`` (the cut, release 1.2)
 Write queue (one per bank)      4 entries, two writes and one read per cycle             1
 Slot bank (``BANKS``)           one 256x48 SRAM of 32 slots by 8 hits, slot counts in    1
                                 flops, grant arbiter
@@ -52,7 +56,10 @@ Lane merge                      joins the banks' hits of one crossing into one l
 =============================== ======================================================== ========
 
 The aligner keeps the hits that follow the third consecutive header, and drops those
-before it. The slot of crossing n is n mod 32. It opens at the strobe of crossing n-8 and
+before it. The bank router compares each hit's TOT with ``TOT_MIN`` in the cycle in which it
+decodes the bank, so the cut adds no cycle to the latency, and a hit selected out never
+enters a write queue. Its low-TOT event goes to the register file through a registered
+two-bit step, like the other hit events. The slot of crossing n is n mod 32. It opens at the strobe of crossing n-8 and
 closes at the strobe of crossing n+16. A bank checks the slot's open flag and the crossing
 that the slot holds when the SRAM write is granted, so a hit that waited in the write
 queue across the close is refused and counted as late rather than written into a closed
