@@ -179,3 +179,4 @@ include tools/equiv.mk
 # Hand-off views and their comparison with the layouts
 include flow/handoff/handoff.mk
 include eco/eco1.mk
+include eco/eco1_signoff.mk

@@ -21,6 +21,7 @@ $(ECO1_SRC)/design.json: $(ECO1)/src.sum
 	done
 	sed -i -e 's,"\(rtl\|tb\|model\)/,"$(ECO1_SRC)/\1/,g' -e 's,"tb","$(ECO1_SRC)/tb",g' \
 	   $(ECO1_SRC)/design.json $(ECO1_SRC)/designs/bxa_lane.json
+	sed -i -e 's,^\(rtl\|tb\)/,$(ECO1_SRC)/\1/,' -e 's,^+incdir+tb$$,+incdir+$(ECO1_SRC)/tb,' $(ECO1_SRC)/tb/bench.f
 
 eco1-src: $(ECO1_SRC)/design.json
 .PHONY: eco1-src

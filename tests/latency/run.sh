@@ -29,7 +29,7 @@ mkdir -p "$out"
 
 # Run the bench's drift run on the RTL with the monitor around it
 echo "latency: drift run on the RTL, log in $out/drift.log"
-$SIM_NETLIST "$out/drift.log" latency_tb tb/bench.f tests/latency/latency_tb.sv +test=drift +period_ns=6.237
+$SIM_NETLIST "$out/drift.log" latency_tb "${LATENCY_BENCH:-tb/bench.f}" tests/latency/latency_tb.sv +test=drift +period_ns=6.237
 status=$?
 if [ $status -ne 0 ]; then
   echo "latency: FAIL, the simulation ended with exit $status"

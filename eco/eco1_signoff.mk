@@ -1,0 +1,56 @@
+# ECO 1: sign-off and the project's own scripts on the ECO'd layouts
+
+ECO1_LEVELS := bxa_lane_eco1 bxa_top_eco1
+ECO1_OUT := $(B)/eco1
+
+# The own scripts read the ECO'd netlists, the sign-off runs' layouts and parasitics, the
+# patched RTL and the ECO'd partition's views
+eco1_own_vars = TESTS_OUT=$(ECO1_OUT)/tests TARGETS_DIR=$(ECO1_OUT)/targets \
+  bxa_lane_NETLIST=$(B)/bxa_lane_eco1/final/final.v bxa_top_NETLIST=$(B)/bxa_top_eco1/final/final.v \
+  LATENCY_BENCH=$(ECO1_SRC)/tb/bench.f \
+  TARGETS_DEF_bxa_lane=$(SIGNOFF_DIR)/bxa_lane_eco1/layout/final.def \
+  TARGETS_SPEF_bxa_lane=$(SIGNOFF_DIR)/bxa_lane_eco1/parasitics/slow_1p08V_125C.spef \
+  TARGETS_DEF_bxa_top=$(SIGNOFF_DIR)/bxa_top_eco1/layout/final.def \
+  TARGETS_SPEF_bxa_top=$(SIGNOFF_DIR)/bxa_top_eco1/parasitics/slow_1p08V_125C.spef \
+  FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/bxa_top_eco1/layout/final.v \
+  FLAT_LANE_NETLIST=$(SIGNOFF_DIR)/bxa_lane_eco1/layout/final.v \
+  $(foreach corner,slow fast,FLAT_TOP_SPEF_$(corner)=$(SIGNOFF_DIR)/bxa_top_eco1/parasitics/$(spef_corner_$(corner)).spef \
+    FLAT_LANE_SPEF_$(corner)=$(SIGNOFF_DIR)/bxa_lane_eco1/parasitics/$(spef_corner_$(corner)).spef) \
+  GRAY_TABLE=runs/gray_buses_eco1.rst \
+  HANDOFF_DIR=$(ECO1_OUT)/handoff HANDOFF_LANE_VIEWS=$(B)/bxa_lane_eco1/abstract \
+  $(foreach level,bxa_lane bxa_top,HANDOFF_GDS_$(level)=$(B)/$(level)_eco1/final/final.gds \
+    HANDOFF_DEF_$(level)=$(SIGNOFF_DIR)/$(level)_eco1/layout/final.def \
+    HANDOFF_NETLIST_$(level)=$(SIGNOFF_DIR)/$(level)_eco1/layout/final.v \
+    HANDOFF_PARASITICS_$(level)=$(SIGNOFF_DIR)/$(level)_eco1/parasitics)
+
+own-checks-eco1: eco1-src
+	$(MAKE) own-checks $(eco1_own_vars)
+
+own-negative-eco1: eco1-src
+	$(MAKE) own-negative $(eco1_own_vars)
+
+# Full sign-off runs of the ECO configurations. The top's run reads the partition's verdict.
+signoff-bxa_lane_eco1: eco1-bxa_lane
+	signoff run signoff/bxa_lane_eco1.toml -j 4 --out $(SIGNOFF_DIR)/bxa_lane_eco1
+
+signoff-bxa_top_eco1: eco1-bxa_top signoff-bxa_lane_eco1
+	signoff run signoff/bxa_top_eco1.toml -j 4 --out $(SIGNOFF_DIR)/bxa_top_eco1
+
+release-bxa_lane_eco1: eco1-bxa_lane
+	signoff run signoff/bxa_lane_eco1.toml --release -j 4 --out $(SIGNOFF_DIR)/bxa_lane_eco1.release
+
+release-bxa_top_eco1: eco1-bxa_top signoff-bxa_lane_eco1
+	signoff run signoff/bxa_top_eco1.toml --release -j 4 --out $(SIGNOFF_DIR)/bxa_top_eco1.release
+
+# Release 1.1's layouts from a clean checkout, the ECO at both levels, both ECO sign-off runs
+# and their release bars, then the own scripts and their negative cases. Each level's release
+# run goes beside its plain run.
+signoff-eco1:
+	$(MAKE) -j 2 eco1-bxa_lane eco1-bxa_top
+	$(MAKE) -j 2 signoff-bxa_lane_eco1 release-bxa_lane_eco1
+	$(MAKE) -j 2 signoff-bxa_top_eco1 release-bxa_top_eco1
+	$(MAKE) own-checks-eco1
+	$(MAKE) own-negative-eco1
+
+.PHONY: own-checks-eco1 own-negative-eco1 signoff-bxa_lane_eco1 signoff-bxa_top_eco1
+.PHONY: release-bxa_lane_eco1 release-bxa_top_eco1 signoff-eco1
