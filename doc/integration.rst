@@ -354,6 +354,11 @@ SRAMs                               18 at ``BANKS`` = 2 against the 26 of ``BANK
                                     full-size synthesis (run 010)
 =================================== ========================================================
 
+The rows hold no decap cells. Decap placed after routing broke a Metal1 rule beside the
+routed wires, and decap placed before detailed routing has not been tried, so the flow places
+filler cells only. The block's supply therefore has only the cells' own capacitance and the
+grid's, which the static IR figures above do not depend on.
+
 What was not checked: metal density, the drop along the TopMetal2 straps from the chip's
 ring, and timing in a capture mode. The kit's stricter antenna deck was run by hand on the
 top's GDS of run 029 and reported nothing, but it reported nothing on an earlier GDS with a known
