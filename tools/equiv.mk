@@ -31,3 +31,21 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 equiv: $(addprefix equiv-,$(LEVELS))
 .PHONY: equiv
+
+# ECO 1 netlists against the patched RTL, with each level's own settings
+EQUIV_NETLIST_bxa_lane_eco1 ?= $(B)/bxa_lane_eco1/final/final.v
+EQUIV_NETLIST_bxa_top_eco1 ?= $(B)/bxa_top_eco1/final/final.v
+equiv_design_bxa_lane := designs/bxa_lane.json
+equiv_design_bxa_top := design.json
+
+define equiv_eco1_rules
+equiv-$(1)_eco1: $$(EQUIV_NETLIST_$(1)_eco1) $(B)/eco1/src/design.json
+	EQUIV_CLOCKS="$(equiv_clocks_$(1))" EQUIV_GOLDEN_X=$(equiv_golden_x_$(1)) \
+	  EQUIV_BOXES="$(equiv_boxes_$(1))" \
+	  bash tools/equiv/eqcheck.sh $(1) $$< $(EQUIV_DIR)/$(1)_eco1 $(EQUIV_THREADS) \
+	  $$$$(tclsh flow/common/design_files.tcl $(B)/eco1/src/$(equiv_design_$(1)))
+
+.PHONY: equiv-$(1)_eco1
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_eco1_rules,$(level))))
