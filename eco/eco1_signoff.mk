@@ -54,3 +54,29 @@ signoff-eco1:
 
 .PHONY: own-checks-eco1 own-negative-eco1 signoff-bxa_lane_eco1 signoff-bxa_top_eco1
 .PHONY: release-bxa_lane_eco1 release-bxa_top_eco1 signoff-eco1
+
+# Continuous integration of the ECO: function checks on the patched copy, and both levels'
+# ECO through routing with equivalence, the frozen comparison and the layout checks
+ci: ci-eco1
+
+ci-eco1: ci-eco1-function ci-eco1-bxa_lane ci-eco1-bxa_top
+
+ci-eco1-function: eco1-src
+	signoff run signoff/bxa_top_eco1.toml --only lock,design,bench,mutants,coverage -j 4 \
+	  --out $(SIGNOFF_DIR)/ci_eco1_function
+	python3 $(ECO1_SRC)/model/bxa_model.py --self-test
+
+ci-eco1-bxa_lane ci-eco1-bxa_top: ci-eco1-%: eco1-% equiv-%_eco1 layout-check-eco1-%
+
+layout-check-eco1-%: eco1-%
+	signoff run signoff/$*_eco1.toml --only macros,grid,routing,sdc,constrained,slack,frozen -j 2 \
+	  --out $(SIGNOFF_DIR)/$*_eco1.layout
+
+.PHONY: ci-eco1 ci-eco1-function ci-eco1-bxa_lane ci-eco1-bxa_top
+
+# Frozen exceptions of each level, from its ECO's change report
+eco1-frozen: eco1-bxa_lane eco1-bxa_top
+	python3 eco/eco1_frozen.py bxa_lane $(B)/bxa_lane_eco1/eco1/changes.rpt signoff/bxa_lane_eco1.frozen.toml
+	python3 eco/eco1_frozen.py bxa_top $(B)/bxa_top_eco1/eco1/changes.rpt signoff/bxa_top_eco1.frozen.toml
+
+.PHONY: eco1-frozen

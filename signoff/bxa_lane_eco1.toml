@@ -1,4 +1,4 @@
-include = ["signoff/bxa_lane_eco1.limits.toml", "signoff/coverage.toml"]
+include = ["signoff/bxa_lane_eco1.limits.toml", "signoff/coverage.toml", "signoff/bxa_lane_eco1.frozen.toml"]
 design = "build/eco1/src/designs/bxa_lane.json"
 
 [files]
@@ -116,3 +116,26 @@ reason = "the asynchronous reset pin, released through a two-flop reset synchron
 [frozen]
 start = "build/bxa_lane/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# ECO 1's own goals on the frozen figures, from the size of the patch (run 031): twice its
+# cells plus 64 for cells added or removed, plus 512 for cells resized in place, eight nets a
+# cell plus 1,024 for nets rerouted, and no start cell moved
+[[goal]]
+figure = "cells_added"
+max = 800
+
+[[goal]]
+figure = "cells_removed"
+max = 800
+
+[[goal]]
+figure = "cells_resized"
+max = 1248
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3968
