@@ -212,3 +212,56 @@ A change of the architecture after the plan was reviewed in the same way.
        those listed, the write pointer being the only pointer, run 022 (pass). Bench run
        drift (passes). Spread and delay of the four buses in ``runs/gray_buses.rst``, run
        022 (met).
+
+ECO 1
+-----
+
+ECO 1 (a TOT threshold in each lane and a revision register) was read against the interface
+and the frozen comparison before any work on it, and five cases were fixed in its plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E-1
+     - 25 scan flops with reset take about 1,600 um2, and the routed partition of release
+       1.1 has about 600 um2 left below the 63% end of its utilization band.
+     - High
+     - The ECO recovers at least the area that it adds, in place, by downsizing cells and
+       removing buffers on paths with setup slack to spare, and reports the area before and
+       after.
+     - ECO stage's area report and the partition's sign-off placement check, run 031
+   * - E-2
+     - Leaf buffers are clustered at eight sinks by the Liberty fanout limit, and the
+       nearest leaf with room can sit behind an adjudicator's clock gate. A new flop there
+       misses writes and counts, and equivalence fails.
+     - High
+     - New flops join ``clk_core`` only at leaves of an ungated branch with fewer than eight
+       sinks, or at a new leaf buffer copied from such a leaf on the same branch.
+     - ECO stage's clock report, the sign-off equiv and rtl checks and the bench on the
+       netlist, run 031
+   * - E-3
+     - A resized cell that moves, and the fillers that new cells displace, fail the frozen
+       placement comparison unless they are listed.
+     - Medium
+     - Start cells are locked while new cells are placed, resizing is done in place, and
+       only fillers that a new cell overlaps are removed. The removed cells are listed by
+       name from the ECO's change report.
+     - sign-off frozen check (0 start cells moved), run 031
+   * - E-4
+     - A hit stored under the old ``TOT_MIN`` would be below the cut under a new one, but it
+       is already stored and adjudicated.
+     - Medium
+     - Each hit is judged once, at the cut, against the ``TOT_MIN`` in force in that cycle.
+     - bench runs ``tot_traffic`` and ``tot_threshold``
+   * - E-5
+     - The released interface gives ``ID`` bits 31:4 as the block code, and the testbench
+       checks them. A revision in bits 7:4 would change a released field.
+     - Medium
+     - The revision is a separate read-only register, ``REVISION`` at 0x0005.
+     - bench run ``tot_threshold`` (``ID`` and ``REVISION``) and ``workload``

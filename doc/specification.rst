@@ -553,6 +553,42 @@ Level        Chains   Use
 The top's ``scan_in`` and ``scan_out`` buses carry all 48 chains, as *Maryport-BXA
 interface*, section Ports of ``bxa_top``, assigns them.
 
+ECO 1
+-----
+
+Release 1.2 is release 1.1 with ECO 1, made as a functional ECO on release 1.1's routed
+layouts. The RTL, testbench, model and flow scripts of release 1.1 stay as they are, so
+``make signoff`` still builds and signs off release 1.1. The ECO's RTL, testbench and model
+changes are patches in ``eco/eco1/``, which make applies to a copy under
+``build/eco1/src``.
+
+The ECO is a layout stage of each level (``make eco1-bxa_lane``, ``make eco1-bxa_top``).
+It starts from that level's release 1.1 routed and filled layout as make rebuilds it, and
+reruns no released stage:
+
+#. The patched RTL is synthesized by the released script. The registers whose next-state
+   function differs from the layout's are found by simulating both netlists from the same
+   register and port values, and each of them, with every new register, gets a copy of its
+   fan-in cone from the new netlist. Gates left without a load are removed.
+#. New cells are placed with every existing cell locked, and only fillers give way.
+#. New flops are swapped for their scan twins and spliced into a nearby chain of their own
+   clock domain. They join ``clk_core`` only at ungated leaf buffers with fewer than eight
+   sinks, or at a new leaf buffer copied from such a leaf on the same branch.
+#. Changed nets are routed incrementally, timing is repaired on what changed in both modes
+   at both corners, and the area that the ECO adds is recovered in place, by downsizing
+   cells and removing buffers on paths with setup slack to spare.
+#. The rows are refilled, and the stage writes the layout, netlist, parasitics and GDS, and
+   for the partition its LEF and timing views. The top's ECO reads the ECO'd partition's
+   views and GDS.
+
+The sign-off configurations ``bxa_lane_eco1`` and ``bxa_top_eco1`` hold the limits of
+their level unchanged, and compare each ECO'd layout with its start. Ports, pins, pin
+order, outline, placement and clock tree must be unchanged except for the cells that the
+ECO adds, removes or resizes in place, which ``signoff/LEVEL_eco1.frozen.toml`` lists
+from the ECO's change report (``make eco1-frozen``). ``make signoff-eco1`` rebuilds release
+1.1's layouts, runs the ECO at both levels, both sign-off runs and their release bars, and
+the project's own scripts on the ECO'd layouts.
+
 Test plan
 ---------
 
@@ -627,6 +663,21 @@ Run                         What it covers
                             around an overflow. A hold that meets the overflow must
                             count it with a single restart, which at least two start
                             cycles must show
+``tot_threshold``           release 1.2: ``REVISION`` and ``ID``, ``TOT_MIN`` read back,
+                            the threshold at ``TOT_MIN`` - 1 and ``TOT_MIN``, at 0 and at
+                            511, an out-of-range hit below the threshold counted once,
+                            twins below the cut against the pileup tag, and ``LOW_TOT``
+                            reads and clearing writes in each cycle, with both halves
+                            of a word selected out in one cycle. On the top it runs
+                            inside ``calibration``
+``tot_traffic``             release 1.2: ``TOT_MIN`` written in mid-traffic both ways,
+                            each hit judged by the value when it passed the cut, a twin
+                            stored under the old value, and ``LOW_TOT`` saturation.
+                            On the top it runs inside ``late_lane``
+``tot_reset``               release 1.2: a core soft reset of the lane with ``TOT_MIN``
+                            set, in mid-traffic, an access in the first cycle after it,
+                            and ``TOT_MIN`` and ``LOW_TOT`` at 0 afterwards. On the top
+                            it runs inside ``reset_core``
 =========================== ============================================================
 
 Bounded proofs (``tests/formal``, ``make formal``) check the elastic buffer's crossings
