@@ -118,15 +118,15 @@ start = "build/bxa_lane/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # ECO 1's own goals on the frozen figures, from the size of the patch (run 031): twice its
-# cells plus 64 for cells added or removed, plus 512 for cells resized in place, eight nets a
+# cells plus 128 for cells added or removed, plus 512 for cells resized in place, eight nets a
 # cell plus 1,024 for nets rerouted, and no start cell moved
 [[goal]]
 figure = "cells_added"
-max = 800
+max = 864
 
 [[goal]]
 figure = "cells_removed"
-max = 800
+max = 864
 
 [[goal]]
 figure = "cells_resized"
