@@ -80,3 +80,9 @@ eco1-frozen: eco1-bxa_lane eco1-bxa_top
 	python3 eco/eco1_frozen.py bxa_top $(B)/bxa_top_eco1/eco1/changes.rpt signoff/bxa_top_eco1.frozen.toml
 
 .PHONY: eco1-frozen
+
+# Hand-off views of release 1.2, from the ECO'd layouts, in build/eco1/handoff
+handoff-eco1: eco1-src
+	$(MAKE) handoff $(eco1_own_vars)
+
+.PHONY: handoff-eco1

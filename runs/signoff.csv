@@ -35,6 +35,42 @@ bxa_lane,setup_slack_ns,0.025078
 bxa_lane,synth_cells,28659
 bxa_lane,timed_endpoints,28010
 bxa_lane,wire_length_um,2.1764e+06
+bxa_lane_eco1,bench_cycles,5520
+bxa_lane_eco1,bench_hits_lost,0
+bxa_lane_eco1,bench_hits_per_bank_cycle,0.25
+bxa_lane_eco1,bench_skew_lane0_lost,0
+bxa_lane_eco1,bench_skew_lane0_moves,1
+bxa_lane_eco1,bench_skew_lane0_repeated,0
+bxa_lane_eco1,bench_skew_lane0_words_in,1467
+bxa_lane_eco1,bench_skew_lane0_words_out,1467
+bxa_lane_eco1,bench_skew_lane1_lost,0
+bxa_lane_eco1,bench_skew_lane1_moves,1
+bxa_lane_eco1,bench_skew_lane1_repeated,0
+bxa_lane_eco1,bench_skew_lane1_words_in,1458
+bxa_lane_eco1,bench_skew_lane1_words_out,1458
+bxa_lane_eco1,bench_skew_lane2_lost,0
+bxa_lane_eco1,bench_skew_lane2_moves,1
+bxa_lane_eco1,bench_skew_lane2_repeated,0
+bxa_lane_eco1,bench_skew_lane2_words_in,1482
+bxa_lane_eco1,bench_skew_lane2_words_out,1482
+bxa_lane_eco1,bench_skew_lane3_lost,0
+bxa_lane_eco1,bench_skew_lane3_moves,1
+bxa_lane_eco1,bench_skew_lane3_repeated,0
+bxa_lane_eco1,bench_skew_lane3_words_in,1470
+bxa_lane_eco1,bench_skew_lane3_words_out,1470
+bxa_lane_eco1,cell_area_um2,630366
+bxa_lane_eco1,core_area_um2,1.52229e+06
+bxa_lane_eco1,die_area_um2,1.56383e+06
+bxa_lane_eco1,excepted_endpoints,4446
+bxa_lane_eco1,exceptions,20
+bxa_lane_eco1,hold_slack_ns,0.104633
+bxa_lane_eco1,max_delays_ns,5
+bxa_lane_eco1,period_ns,6.237
+bxa_lane_eco1,power_mw,48.2158
+bxa_lane_eco1,setup_slack_ns,0.084509
+bxa_lane_eco1,synth_cells,28767
+bxa_lane_eco1,timed_endpoints,28172
+bxa_lane_eco1,wire_length_um,2.19607e+06
 bxa_top,bench_cycles,5408
 bxa_top,bench_hits_lost,0
 bxa_top,bench_hits_per_bank_cycle,0.25
@@ -51,3 +87,19 @@ bxa_top,setup_slack_ns,0.107554
 bxa_top,synth_cells,23995
 bxa_top,timed_endpoints,22731
 bxa_top,wire_length_um,3.42081e+06
+bxa_top_eco1,bench_cycles,5520
+bxa_top_eco1,bench_hits_lost,0
+bxa_top_eco1,bench_hits_per_bank_cycle,0.25
+bxa_top_eco1,cell_area_um2,590174
+bxa_top_eco1,core_area_um2,7.91572e+06
+bxa_top_eco1,die_area_um2,8.00368e+06
+bxa_top_eco1,excepted_endpoints,22
+bxa_top_eco1,exceptions,8
+bxa_top_eco1,hold_slack_ns,0.11382
+bxa_top_eco1,max_delays_ns,5
+bxa_top_eco1,period_ns,6.237
+bxa_top_eco1,power_mw,257.523
+bxa_top_eco1,setup_slack_ns,0.10078
+bxa_top_eco1,synth_cells,24025
+bxa_top_eco1,timed_endpoints,22731
+bxa_top_eco1,wire_length_um,3.42688e+06
