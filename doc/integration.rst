@@ -326,6 +326,30 @@ reset's timing at the chip.
 In run 030 every case passed, and the worst difference outside ``rst_n`` was 64 ps, at
 ``cfg_rdata[2]`` of the partition in shift at the slow corner.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, made on release 1.1's routed layouts. For the chip
+it changes three registers and nothing at the boundary:
+
+============= ========= ==== ========================================================
+Register      Address   Acc  Change
+============= ========= ==== ========================================================
+``REVISION``  0x0005    RO   new at the top, reads 1 (release 1.1 reads 0 there)
+``TOT_MIN``   lane 0x002 RW  new, bits 8:0, reset 0, hits with a lower TOT are selected
+                             out at the cut
+``LOW_TOT``   lane 0x01E RC  new counter of the hits selected out
+============= ========= ==== ========================================================
+
+With ``TOT_MIN`` at its reset value of 0 the block behaves exactly as release 1.1. The
+outline, pins, pin order and ports of both levels are those of release 1.1: the sign-off
+frozen comparison of each level keeps them, and the partition's LEF is byte-identical to
+release 1.1's, so the top's LEF is too. The GDS, netlists, parasitics and Liberty views of
+both levels change. ``make handoff-eco1`` writes release 1.2's views into
+``build/eco1/handoff``. The port timing of release 1.2's views against release 1.1's is
+given in run 031 (``eco/eco1_view_diff.py`` on the tables of the view comparison of each
+release).
+
 Limits and open items
 ---------------------
 
