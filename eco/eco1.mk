@@ -65,7 +65,7 @@ eco1_liberty_bxa_top := $(eco1_lane_views)/bxa_lane_slow.lib
 
 # Edit from the patched netlist, then the layout stage on the release's routed and filled layout
 define eco1_layout
-$(B)/$(1)_eco1/patch.sum: $(B)/$(1)_eco1/synth/netlist.v $(B)/$(1)/final/final.v FORCE
+$(B)/$(1)_eco1/patch.sum: $(B)/$(1)_eco1/synth/netlist.v $(B)/$(1)/final/final.v $(eco1_liberty_$(1)) FORCE
 	@tclsh flow/common/stamp.tcl $$@ $(B)/$(1)_eco1/synth/netlist.v $(B)/$(1)/final/final.v \
 	  flow/common/eco1_patch.py flow/common/cells.tcl $(eco1_liberty_$(1)) eco/eco1.mk
 
