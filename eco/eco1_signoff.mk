@@ -29,17 +29,19 @@ own-checks-eco1: eco1-src
 own-negative-eco1: eco1-src
 	$(MAKE) own-negative $(eco1_own_vars)
 
-# Full sign-off runs of the ECO configurations. The top's run reads the partition's verdict.
+# Full sign-off runs of the ECO configurations. The top's runs read the partition's verdict,
+# so signoff-eco1 runs them after the partition's, in a make call of their own. They do not
+# name the partition's run as a prerequisite, which would run it again.
 signoff-bxa_lane_eco1: eco1-bxa_lane
 	signoff run signoff/bxa_lane_eco1.toml -j 4 --out $(SIGNOFF_DIR)/bxa_lane_eco1
 
-signoff-bxa_top_eco1: eco1-bxa_top signoff-bxa_lane_eco1
+signoff-bxa_top_eco1: eco1-bxa_top
 	signoff run signoff/bxa_top_eco1.toml -j 4 --out $(SIGNOFF_DIR)/bxa_top_eco1
 
 release-bxa_lane_eco1: eco1-bxa_lane
 	signoff run signoff/bxa_lane_eco1.toml --release -j 4 --out $(SIGNOFF_DIR)/bxa_lane_eco1.release
 
-release-bxa_top_eco1: eco1-bxa_top signoff-bxa_lane_eco1
+release-bxa_top_eco1: eco1-bxa_top
 	signoff run signoff/bxa_top_eco1.toml --release -j 4 --out $(SIGNOFF_DIR)/bxa_top_eco1.release
 
 # Release 1.1's layouts from a clean checkout, the ECO at both levels, both ECO sign-off runs
