@@ -82,7 +82,7 @@ Cells added               408         86      2P + 128: 864 and 146
 Cells removed             338         10      2P + 128: 864 and 146
 Cells resized in place    549         240     2P + 512: 1,248 and 530
 Cells moved               0           0       0
-Nets rerouted             1,890       525     8P + 1,024: 3,968 and 1,096
+Nets rerouted (stage)     1,890       525     8P + 1,024: 3,968 and 1,096
 ========================= =========== ======= ==================================
 
 The removed cells are 169 dead gates and 169 buffers at the partition, and 10 dead gates at
@@ -125,3 +125,33 @@ Survivor                                    Logic
 ``bxa_clock_mux.sv:9`` (top)                scan clock inverted, seen only in shift
 ``bxa_lane_clocking.sv:113`` (top)          last stop cycle of a core soft reset
 =========================================== ==========================================
+
+Release run
+-----------
+
+One ``make signoff-eco1 THREADS=8`` of commit 26b0e4e from a clean clone with an empty
+``build/`` started at 20:07. It rebuilt release 1.1's layouts of both levels, ran the ECO
+at both levels with the same figures as the development build above, and ran the
+partition's sign-off and its release bars side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS bxa_lane_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS bxa_lane_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The partition's figures at sign-off: setup +0.085 ns, hold +0.105 ns, power 48.22 mW,
+mutants 26 of 30, record within 2% of the rows written from the development build. The
+frozen check counted 408 cells added, 338 removed, 549 resized, 0 moved and 2,983 nets
+rerouted (the stage itself counts 1,890 nets whose wires it took out), all within the goals.
+
+The next make call, for the top's two runs, ran the partition's sign-off again, because the
+top's targets named it as a prerequisite and make could not know that an earlier call had
+run it. The run was stopped there, and the rule no longer names it. The top's sign-off and
+its release bars were then started by hand on the same build, reading the partition's
+verdict from its ``--release`` run of the same layout, copied to the folder that the top's
+configuration names. The project's own scripts and their negative cases did not run in this
+run.
+
+Before the release run, the development build gave the top setup +0.101 ns, hold +0.114 ns,
+power 257.52 mW (with the partitions), and pass in frozen, placement, routing, antenna,
+electrical, slack, equiv and levels.
