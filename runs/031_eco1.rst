@@ -155,3 +155,16 @@ run.
 Before the release run, the development build gave the top setup +0.101 ns, hold +0.114 ns,
 power 257.52 mW (with the partitions), and pass in frozen, placement, routing, antenna,
 electrical, slack, equiv and levels.
+
+When this record was written (21:56), the top's two runs had passed these checks and were
+still running the rest (bench, coverage, mutants, gate-level simulation, rtl, power, IR,
+clocks, levels, goals and record, and in the plain run DRC and routing):
+
+.. code-block:: text
+
+   bxa_top_eco1:           lock design size structure antenna crossings equiv lvs grid
+                           frozen placement parasitics electrical slack corners
+   bxa_top_eco1 --release: lock design size structure grid antenna frozen crossings drc
+                           routing placement parasitics electrical slack corners lvs
+
+Their verdicts are not in this record.
