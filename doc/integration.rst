@@ -332,14 +332,14 @@ Release 1.2
 Release 1.2 is release 1.1 with ECO 1, made on release 1.1's routed layouts. For the chip
 it changes three registers and nothing at the boundary:
 
-============= ========= ==== ========================================================
-Register      Address   Acc  Change
-============= ========= ==== ========================================================
-``REVISION``  0x0005    RO   new at the top, reads 1 (release 1.1 reads 0 there)
-``TOT_MIN``   lane 0x002 RW  new, bits 8:0, reset 0, hits with a lower TOT are selected
-                             out at the cut
-``LOW_TOT``   lane 0x01E RC  new counter of the hits selected out
-============= ========= ==== ========================================================
+============= ============ ==== ========================================================
+Register      Address      Acc  Change
+============= ============ ==== ========================================================
+``REVISION``  0x0005       RO   new at the top, reads 1 (release 1.1 reads 0 there)
+``TOT_MIN``   lane 0x002   RW   new, bits 8:0, reset 0, hits with a lower TOT are selected
+                                out at the cut
+``LOW_TOT``   lane 0x01E   RC   new counter of the hits selected out
+============= ============ ==== ========================================================
 
 With ``TOT_MIN`` at its reset value of 0 the block behaves exactly as release 1.1. The
 outline, pins, pin order and ports of both levels are those of release 1.1: the sign-off
