@@ -348,7 +348,10 @@ release 1.1's, so the top's LEF is too. The GDS, netlists, parasitics and Libert
 both levels change. ``make handoff-eco1`` writes release 1.2's views into
 ``build/eco1/handoff``. The port timing of release 1.2's views against release 1.1's is
 given in run 031 (``eco/eco1_view_diff.py`` on the tables of the view comparison of each
-release).
+release). The largest change is at the partition's ``cfg_rdata``, whose clock to output is
+up to 114 ps later at the slow corner, because the read multiplexer selects two more
+registers. At the top's ports the arcs moved by -131 ps (``cfg_wdata[29]``
+setup) to +72 ps (``scan_in[31]`` setup) at the slow corner.
 
 Limits and open items
 ---------------------

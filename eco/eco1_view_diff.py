@@ -25,7 +25,7 @@ def main():
     parser.add_argument("cases", nargs="+")
     arguments = parser.parse_args()
 
-    print("Case                    Ports  Worst change (ps)  At")
+    print("Case                    Ports  Increase (ps)  At                                  Decrease (ps)  At")
     for case in arguments.cases:
         base = read_table(os.path.join(arguments.base, case, "view.tsv"))
         eco = read_table(os.path.join(arguments.eco, case, "view.tsv"))
@@ -36,10 +36,16 @@ def main():
         untimed = [key for key in base if (base[key] is None) != (eco[key] is None)]
         if untimed:
             sys.exit(f"eco1_view_diff: {case} times {untimed[0]} in one view only")
-        worst = max(timed, key=lambda key: abs(eco[key] - base[key]))
-        change = (eco[worst] - base[worst]) * 1000.0
+        if not timed:
+            sys.exit(f"eco1_view_diff: {case} has no arc timed in both views")
+        latest = max(timed, key=lambda key: eco[key] - base[key])
+        earliest = min(timed, key=lambda key: eco[key] - base[key])
         ports = len({key[0] for key in base})
-        print(f"{case:<23} {ports:>5}  {change:>+17.0f}  {worst[0]} {worst[1]} {worst[2]}")
+        columns = [f"{case:<23} {ports:>5}"]
+        for key in (latest, earliest):
+            change = (eco[key] - base[key]) * 1000.0
+            columns.append(f"{change:>+13.0f}  {' '.join(key):<34}")
+        print("  ".join(columns).rstrip())
 
 
 if __name__ == "__main__":
