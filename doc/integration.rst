@@ -329,8 +329,10 @@ In run 030 every case passed, and the worst difference outside ``rst_n`` was 64 
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 with ECO 1, made on release 1.1's routed layouts. For the chip
-it changes three registers and nothing at the boundary:
+Release 1.2 is release 1.1 with ECO 1, made on release 1.1's routed layouts. Both levels
+pass the sign-off command and its release bars in run 031, and the project's own scripts
+pass on the ECO'd layouts. For the chip it changes three registers and nothing at the
+boundary:
 
 ============= ============ ==== ========================================================
 Register      Address      Acc  Change

@@ -106,65 +106,172 @@ runs are on the partition's list and run inside ``calibration``, ``late_lane`` a
 ``REVISION``, ``TOT_MIN`` not read back, hits below the threshold delivered), and with the
 cut taken out of the model both new model cases fail.
 
-Mutants reached 26 of 30 at both configurations (86.7%, control logic 80% in the partition
-and 90% at the top). The drawn mutant of the ``TOT_MIN`` comparison was caught. No survivor
-is in logic that ECO 1 changed, and none has a new test yet:
+The first mutant runs of the ECO configurations caught 26 of 30 mutants at both levels, with
+14 survivors over the two draws, none in logic that ECO 1 changed. The testbench patch then
+gained checks for them, written from the specification and added inside existing runs, so
+that neither design file gains a run:
 
-=========================================== ==========================================
-Survivor                                    Logic
-=========================================== ==========================================
-``bxa_elastic_read.sv:211``                 underflow test of a full difference
-``bxa_elastic_read.sv:346``                 phase comparison count, bit 2
-``bxa_elastic_read.sv:322`` (top)           pull interval
-``bxa_reset_sync.sv:13``                    rx reset synchronizer stage stuck at 1
-``bxa_slot_bank.sv:153, 156, 164``          slot close, stale close and slot count
-``bxa_slot_bank.sv:84``                     engine abort at a strobe
-``bxa_slot_bank.sv:131`` (top)              stale close
-``bxa_cal_access.sv:51``                    calibration issue while busy
-``bxa_write_queue.sv:46`` (top)             entry index
-``bxa_clock_mux.sv:9`` (top)                scan clock inverted, seen only in shift
-``bxa_lane_clocking.sv:113`` (top)          last stop cycle of a core soft reset
-=========================================== ==========================================
+* ``underflow`` meets an underflow with an rx soft reset at nine start cycles around it. A
+  hold that cuts off the last stored word in the cycle in which the read side finds the
+  buffer empty must still count the underflow (*Maryport-BXA interface*, section Resets).
+* ``reset_global`` releases ``rst_n`` in ``scan_mode`` and in ``func``, and pulses a core
+  soft reset of every lane. The lanes share their clocks and requests, so the lane fields
+  of ``STATUS`` must change in the same cycle in every lane.
+* ``calibration`` closes each of the 32 slot numbers stale after a preset, while it still
+  holds three hits of an older crossing in every lane. The event must carry no hit and all
+  four ``flagged`` bits, and ``REUSED`` must rise by three in each lane (interface, section
+  Uplinks).
+
+Each new check was run against the sign-off command's mutated designs: it fails with its
+mutant in and passes with none. All 16 runs pass unmutated in 6.3 s together. The figures of
+the release run below are from this testbench.
+
+=============================== ========= ================== ==========================================
+Survivor                        Draw      Now                What it changes, and why it remains
+=============================== ========= ================== ==========================================
+``bxa_elastic_read.sv:211``     partition caught,            an underflow found at a stop is not
+                                          ``underflow``      counted
+``bxa_slot_bank.sv:153``        partition caught,            a stale close leaves the slot's tag
+                                          ``calibration``
+``bxa_slot_bank.sv:156``        partition caught,            a stale close clears the dropped flag
+                                          ``calibration``
+``bxa_clock_mux.sv:9``          top       caught,            lane 0's rx mux takes the inverted
+                                          ``reset_global``   ``scan_clk``
+``bxa_lane_clocking.sv:113``    top       caught,            lane 3 stops for one cycle, not four,
+                                          ``reset_global``   before a core soft reset
+``bxa_reset_sync.sv:13``        partition survives           every lane's rx bits of ``STATUS`` fall
+                                                             a cycle early, and the interface gives
+                                                             that fall only as about eight cycles
+``bxa_elastic_read.sv:346``     partition survives           the pull still falls on one comparison in
+                                                             16, and the specification does not fix
+                                                             which
+``bxa_elastic_read.sv:322``     top       survives           as above, in lane 3
+``bxa_reset_sync.sv:13``        top       survives           lane 2's rx domain reset shows only as the
+                                                             lane header's ``reset`` flag, which the top
+                                                             merges into a ``flagged`` bit that the
+                                                             restart sets anyway
+``bxa_slot_bank.sv:164``        partition survives           a full slot no longer flags its record; a
+                                                             sweep over all 32 slot numbers exceeded
+                                                             the lane's rate and was left out
+``bxa_slot_bank.sv:84``         partition survives           no abort at a reopened slot; the record
+                                                             is late and discarded either way, so no
+                                                             pin tells its hits apart
+``bxa_slot_bank.sv:131``        top       survives           differs only when a preset repeats the
+                                                             crossing just started, whose outcome the
+                                                             interface does not state
+``bxa_cal_access.sv:51``        partition survives           repeated calibration accesses carry the
+                                                             same address and data, and their extra
+                                                             acknowledges end before the next access
+``bxa_write_queue.sv:46``       top       survives           entry 2 shifts only while ``hold`` stops
+                                                             the queue, and the core reset that
+                                                             follows clears it
+=============================== ========= ================== ==========================================
+
+Three survivors point at statements that the specification leaves open: the cycle in which
+``cfg_rx_in_reset`` falls after ``rst_n``, the comparison from which the periodic pull
+counts, and the outcome of a preset that repeats the crossing just started. They stay open,
+and no test was written against the RTL's present choice. The full-slot sweep sent 17 hits
+to lane 0 in every fifth crossing, 3.4 hits a crossing against the lane's sustained two, and
+lane 0 then had no record on time from the first burst on. That load is above the stated
+rate, and the lane's recovery after such a load was not checked.
+
+First release attempt
+---------------------
+
+A first ``make signoff-eco1 THREADS=8`` of commit 26b0e4e from a clean clone rebuilt both
+levels and their ECO with the same figures as the development build, and gave the partition
+SIGNOFF PASS, 31 checks, in its plain run and under ``--release``. Its next make call ran
+the partition's sign-off a second time, because the top's targets named it as a
+prerequisite. It was stopped there, and the rule no longer names it (commit b9c35af). The
+top's runs, started by hand on that build, did not finish before the machine stopped.
+
+Release 1.1 rebuilt
+-------------------
+
+One ``make signoff`` from an empty ``build/`` at commit 4c6c278, whose flow and frozen
+sources are release 1.1's, gave the same verdicts and figures as run 030. Its record check
+passed on release 1.1's rows of ``runs/signoff.csv``, and the own scripts and their negative
+cases passed. The Gray table it wrote differed from ``runs/gray_buses.rst`` only in the
+commit named in its header.
+
+.. code-block:: text
+
+   SIGNOFF PASS bxa_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS bxa_top: 31 passed; not applicable: frozen, rebuilt, faults
+   bxa_lane: setup +0.025 ns, hold +0.103 ns, 48.13 mW
+   bxa_top:  setup +0.108 ns, hold +0.105 ns, 257.34 mW
 
 Release run
 -----------
 
-One ``make signoff-eco1 THREADS=8`` of commit 26b0e4e from a clean clone with an empty
-``build/`` started at 20:07. It rebuilt release 1.1's layouts of both levels, ran the ECO
-at both levels with the same figures as the development build above, and ran the
-partition's sign-off and its release bars side by side:
+One ``make signoff-eco1 THREADS=8`` of commit 540c5bd from a clean clone with an empty
+``build/`` started at 00:40 and ended with exit status 0 after 169 minutes. It rebuilt
+release 1.1's layouts of both levels and ran the ECO at both levels with the frozen figures
+above, then each level's sign-off beside its ``--release`` run, and then the own scripts
+and their negative cases. Release 1.2 is signed off at both levels.
 
 .. code-block:: text
 
-   SIGNOFF PASS bxa_lane_eco1: 31 passed; not applicable: rebuilt, levels, faults
-   SIGNOFF PASS bxa_lane_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   bxa_lane_eco1            SIGNOFF PASS bxa_lane_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   bxa_lane_eco1 --release  SIGNOFF PASS bxa_lane_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   bxa_top_eco1             SIGNOFF PASS bxa_top_eco1: 32 passed; not applicable: rebuilt, faults
+   bxa_top_eco1 --release   SIGNOFF PASS bxa_top_eco1: 32 passed; not applicable: rebuilt, faults
 
-The partition's figures at sign-off: setup +0.085 ns, hold +0.105 ns, power 48.22 mW,
-mutants 26 of 30, record within 2% of the rows written from the development build. The
-frozen check counted 408 cells added, 338 removed, 549 resized, 0 moved and 2,983 nets
-rerouted (the stage itself counts 1,890 nets whose wires it took out), all within the goals.
+================================ ============= ============= ============= =============
+Figure                           Partition 1.1 Partition 1.2 Top 1.1       Top 1.2
+================================ ============= ============= ============= =============
+Setup slack, sign-off (ns)       +0.025        +0.085        +0.108        +0.101
+Hold slack, sign-off (ns)        +0.103        +0.105        +0.105        +0.114
+Power (mW)                       48.13         48.22         257.34        257.52
+Mutants caught, all              26 of 30      28 of 30      26 of 30      27 of 30
+Mutants caught, control logic    16 of 20      17 of 20      18 of 20      19 of 20
+Flat setup, func slow (ns)                                   +0.025        +0.085
+Flat hold, func fast (ns)                                    +0.056        +0.069
+Flat hold, shift fast (ns)                                   +0.055        +0.066
+Block clock skew (ns)                                        0.558         0.555
+Scan chain 3 (flops)             571           598
+Gray bus delay, slow (ns)        1.736         0.589
+Gray bus spread, slow (ns)       0.609         0.364
+================================ ============= ============= ============= =============
 
-The next make call, for the top's two runs, ran the partition's sign-off again, because the
-top's targets named it as a prerequisite and make could not know that an earlier call had
-run it. The run was stopped there, and the rule no longer names it. The top's sign-off and
-its release bars were then started by hand on the same build, reading the partition's
-verdict from its ``--release`` run of the same layout, copied to the folder that the top's
-configuration names. The project's own scripts and their negative cases did not run in this
-run.
+The frozen check counted 408 cells added, 338 removed, 549 resized, 0 moved and 2,983 nets
+rerouted at the partition, and 86, 10, 240, 0 and 818 at the top, all within the goals. The
+record check passed at both levels against the rows of ``runs/signoff.csv``.
 
-Before the release run, the development build gave the top setup +0.101 ns, hold +0.114 ns,
-power 257.52 mW (with the partitions), and pass in frozen, placement, routing, antenna,
-electrical, slack, equiv and levels.
+The project's own scripts passed on the ECO'd layouts in make's last two calls, and each
+script's negative case failed as it must:
 
-When this record was written (21:56), the top's two runs had passed these checks and were
-still running the rest (bench, coverage, mutants, gate-level simulation, rtl, power, IR,
-clocks, levels, goals and record, and in the plain run DRC and routing):
+* Scan shift passes through every chain of both levels, with chain 3 of each partition at
+  598 flops and the others at their release 1.1 lengths.
+* The four-state reset check passes at both levels with the 27 new registers.
+* Flat timing passes in ``func`` and ``shift`` at the slow and fast corners.
+* The targets pass: partition utilization 62.960%, ``clk_core`` skew 0.346 ns, ``rx_clk``
+  skew 0.038 ns, ``scan_clk`` skew 0.346 ns, channels 49.92 um, with the Gray bus count
+  as the listed miss.
+* Latency from the pins to the bank is 16.00 to 17.00 cycles through a full period of
+  drift.
+* The Gray table is ``runs/gray_buses_eco1.rst``.
+* The view comparison passes in all 12 cases within 100 ps.
 
-.. code-block:: text
+The write-pointer bus of the elastic buffer is faster in release 1.2 (0.589 ns against
+1.736 ns, slow corner). The ECO rerouted its four nets, as its change report lists. Which of
+the ECO's cell changes shortened the path was not traced. The bus stays within its 5.0 ns
+bound and 1.0 ns spread.
 
-   bxa_top_eco1:           lock design size structure antenna crossings equiv lvs grid
-                           frozen placement parasitics electrical slack corners
-   bxa_top_eco1 --release: lock design size structure grid antenna frozen crossings drc
-                           routing placement parasitics electrical slack corners lvs
+The port timing of the views changed as follows (``eco/eco1_view_diff.py`` on the view
+comparison tables of release 1.1, from the rebuild above, and of this run). A positive change
+is later, or a longer setup requirement.
 
-Their verdicts are not in this record.
+===================== ===== =================================== ===================================
+Case                  Ports Largest increase (ps)               Largest decrease (ps)
+===================== ===== =================================== ===================================
+``bxa_lane.func``     252   +114, ``cfg_rdata[14]`` output      -61, ``cfg_rdata[9]`` output
+``bxa_lane.shift``    253   +105, ``cfg_rdata[14]`` output      -78, ``rst_n`` setup
+``bxa_top.func``      578   +72, ``scan_in[31]`` setup          -125, ``cfg_wdata[29]`` setup
+``bxa_top.shift``     582   +59, ``scan_in[31]`` setup          -131, ``cfg_wdata[29]`` setup
+===================== ===== =================================== ===================================
+
+The figures are at the slow corner. At the typical and fast corners every change is
+smaller. The partition's read data leaves up to 114 ps later, since its read multiplexer now selects
+two more registers. The top's sign-off and the flat timing above include this. The causes
+of the changes at the top's ports were not traced.
