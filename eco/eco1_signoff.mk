@@ -88,3 +88,10 @@ handoff-eco1: eco1-src
 	$(MAKE) handoff $(eco1_own_vars)
 
 .PHONY: handoff-eco1
+
+# Layout pictures of the ECO'd levels, beside release 1.1's
+pictures-eco1: runs/pictures/bxa_lane_eco1.png runs/pictures/bxa_top_eco1.png
+
+runs/pictures/bxa_lane_eco1.png: PICTURE_WIDTH := 500
+
+.PHONY: pictures-eco1

@@ -253,6 +253,9 @@ script's negative case failed as it must:
 * The Gray table is ``runs/gray_buses_eco1.rst``.
 * The view comparison passes in all 12 cases within 100 ps.
 
+``make pictures-eco1`` drew ``runs/pictures/bxa_lane_eco1.png`` and ``bxa_top_eco1.png`` from
+this run's GDS.
+
 The write-pointer bus of the elastic buffer is faster in release 1.2 (0.589 ns against
 1.736 ns, slow corner). The ECO rerouted its four nets, as its change report lists. Which of
 the ECO's cell changes shortened the path was not traced. The bus stays within its 5.0 ns
