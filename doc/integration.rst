@@ -175,7 +175,7 @@ bring the block up as follows:
 2. Release ``rst_n``. Each domain leaves reset two cycles of its own clock later. A lane
    whose ``rxN_clk`` does not run keeps its rx domain in reset.
 3. Read ``STATUS`` until the bits of every lane in use are 0. A lane's core domain shows
-   reset for six core cycles after ``rst_n`` rises, and its rx domain for about eight. An
+   reset for six core cycles after ``rst_n`` rises, and its rx domain for seven to ten. An
    access to a lane in reset is completed by the top: a write is ignored, a read returns 0
    and ``REFUSED`` is set.
 4. Write the calibration entries, which no reset clears, and the lanes' ``WINDOW``

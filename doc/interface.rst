@@ -257,6 +257,10 @@ next event written to that queue has ``overload`` set.
 At the strobe that starts crossing c, each lane closes the slot of crossing c-16 and
 sends its record with that crossing number. Hits stored in that slot for another crossing
 (after a preset) are dropped, counted in ``REUSED``, and the record has ``dropped`` set.
+A preset to an earlier crossing makes the lane close again slots that it closed before the
+jump, and it sends a record for each close. Hits that such a slot still holds at its second
+close, because its record has not been read out of the bank yet (the slot link is stalled),
+are dropped and counted in ``REUSED`` as well, and the record has ``dropped`` set.
 
 Register port (``cfg_``)
 ------------------------
@@ -374,8 +378,11 @@ written, and no output shows them while its valid is low. In ``func`` the ``scan
 show the last flop of each chain, which can be such a data register, so they are unknown
 after reset and carry meaning only in ``shift``. A lane's
 ``cfg_core_in_reset`` stays high for six core cycles after ``rst_n`` rises, and its
-``cfg_rx_in_reset`` until the rx domain's release has crossed back (about eight core
-cycles), so register accesses to a lane in those cycles are refused by the top.
+``cfg_rx_in_reset`` until the rx domain's release has crossed back, so register accesses
+to a lane in those cycles are refused by the top. The rx domain shows itself ready at the
+sixth ``rx_clk`` edge after ``rst_n`` rises, and ``cfg_rx_in_reset`` falls at the third or
+fourth ``clk_core`` edge after that, because the ready flag crosses through a two-flop
+synchronizer. At equal clock rates this is seven to ten core cycles after ``rst_n``.
 ``RESTARTS`` reads 1 after ``rst_n``, because the elastic buffer's first start counts.
 Words and hits that are lost while a domain is held in reset, or while the elastic buffer
 restarts, are not counted in any hit counter; the ``reset`` and ``buffer`` flags of the

@@ -163,7 +163,9 @@ Centring. The read side compares its pointer with the synchronized write pointer
 per crossing. The centre is a synchronized difference of 2, which is four words stored.
 A move is made only after three consecutive comparisons agree on the same direction, and
 every 16th comparison is a pull toward the centre instead, which makes a move whenever d
-is not 2. A move is made on an idle word only: a skip drops one idle word (the read
+is not 2. Comparisons are numbered from the lane's core domain reset (``rst_n`` or a core
+soft reset), so the 16th, 32nd and each later multiple of 16 are pulls. A restart of the
+buffer does not start the numbering again. A move is made on an idle word only: a skip drops one idle word (the read
 pointer steps by two) and a hold inserts one idle word (the pointer stays). A valid word
 is therefore never lost or repeated by a move. A move waits for the next idle word at the
 read side, so you must give each lane idle words for the buffer to follow drift.
