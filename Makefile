@@ -118,8 +118,11 @@ layout-check-%: $(B)/%/final/final.gds
 ci: ci-function ci-bxa_lane ci-bxa_top
 	@echo "ci: every check passed"
 
+# The two function runs are the longest jobs of CI, so each gets six bench jobs.
+CI_JOBS ?= 6
+
 ci-function:
-	signoff run signoff/bxa_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(B)/signoff/ci_function
+	signoff run signoff/bxa_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(B)/signoff/ci_function
 	python3 model/bxa_model.py --self-test
 
 ci-bxa_lane ci-bxa_top: ci-%: % early-% check-floorplan-% equiv-% layout-check-%

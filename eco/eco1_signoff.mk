@@ -64,7 +64,7 @@ ci: ci-eco1
 ci-eco1: ci-eco1-function ci-eco1-bxa_lane ci-eco1-bxa_top
 
 ci-eco1-function: eco1-src
-	signoff run signoff/bxa_top_eco1.toml --only lock,design,bench,mutants,coverage -j 4 \
+	signoff run signoff/bxa_top_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	  --out $(SIGNOFF_DIR)/ci_eco1_function
 	python3 $(ECO1_SRC)/model/bxa_model.py --self-test
 
