@@ -159,13 +159,18 @@ The buffer holds 8 words of 65 bits (data and valid). The write side stores ever
 synchronizer. The read pointer stays on the read side, because the write side writes
 every cycle and needs no view of it (see Overflow).
 
-Centring. The read side compares its pointer with the synchronized write pointer once
-per crossing. The centre is a synchronized difference of 2, which is four words stored.
-A move is made only after three consecutive comparisons agree on the same direction, and
-every 16th comparison is a pull toward the centre instead, which makes a move whenever d
-is not 2. Comparisons are numbered from the lane's core domain reset (``rst_n`` or a core
-soft reset), so the 16th, 32nd and each later multiple of 16 are pulls. A restart of the
-buffer does not start the numbering again. A move is made on an idle word only: a skip drops one idle word (the read
+Centring. While the read side runs, it compares its pointer with the synchronized write
+pointer at each crossing strobe that reaches the lane. A strobe sampled at the
+``bx_strobe`` pin reaches the lanes two core cycles later. The centre is a synchronized
+difference of 2, which is four words stored. A move is made only after three consecutive
+comparisons agree on the same direction, and every 16th comparison is a pull toward the
+centre instead, which makes a move whenever d is not 2. Comparisons are numbered from the
+lane's core domain reset (``rst_n`` or a core soft reset), so the 16th, 32nd and each later
+multiple of 16 of the comparisons made are pulls. The read side makes no comparison while
+it restarts, primes or refills after an underflow, and the numbering pauses then instead of
+starting again. After ``rst_n``, with every ``rx_clk`` running at the core's rate, the read
+side first runs from between the 19th and the 21st ``clk_core`` edge after ``rst_n`` rises,
+so comparison 1 is made at the first strobe that reaches the lane from then on. A move is made on an idle word only: a skip drops one idle word (the read
 pointer steps by two) and a hold inserts one idle word (the pointer stays). A valid word
 is therefore never lost or repeated by a move. A move waits for the next idle word at the
 read side, so you must give each lane idle words for the buffer to follow drift.
