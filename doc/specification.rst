@@ -618,7 +618,10 @@ Run                         What it covers
                             activity for power.
 ``drift``                   lanes skewed by up to eight crossings and each ``rx_clk``
                             drifting a full period, with no word lost or repeated, the
-                            moves counted and the latency (15 + d) printed at both ends
+                            moves counted and the latency (15 + d) printed at both ends.
+                            In release 1.2 it first puts d at 3 for a single comparison,
+                            at each of the 16 comparison numbers in turn, in every lane,
+                            and requires two moves at the pull and none elsewhere
 ``skew``                    lanes skewed by 0, 2.75, 5.5 and exactly 8 crossings, two
                             ``rx_clk`` drifting a full period early and two late. Every
                             word stored at the lane pins is traced to the uplinks, a hit
@@ -636,7 +639,12 @@ Run                         What it covers
                             ``UNLOCKED_HITS`` saturates at 65535. Here and in
                             ``lane_refused`` and ``cores_in_reset``, ``LATE0`` to
                             ``LATE3`` must read 0 at the end, because a core soft
-                            reset stops a lane's records but delays none
+                            reset stops a lane's records but delays none. In release
+                            1.2, ``reset_global`` also requires each lane's rx field of
+                            ``STATUS`` to clear two to four cycles after its core field
+                            when ``rst_n`` rises just after a core edge, and
+                            ``reset_rx`` a flag on a record closed while the rx domain
+                            is held
 ``lane_refused``            register accesses to a lane while its core domain is in
                             reset, entering it and leaving it, checking ``REFUSED``, and
                             calibration writes zero to three cycles after a core soft
@@ -650,7 +658,10 @@ Run                         What it covers
                             at eight, and later ten, strobes in a row while full records
                             of ten crossings hold the slot links, and checks that every window
                             without a lane's record is counted in that lane's ``LATE``
-                            register
+                            register. In release 1.2 it also closes a slot of each bank
+                            again, by a preset back, before its eight hits can be read
+                            out, and requires that neither event carries them and that
+                            ``REUSED`` and ``LATE`` count them
 ``cores_in_reset``          every lane's core domain held in reset, checking that events
                             still leave with every lane late and flagged
 ``late_lane``               one lane later than eight crossings, so that hits reach the
@@ -661,7 +672,12 @@ Run                         What it covers
 ``calibration``             calibration reads and writes during hits on the same SRAM,
                             carries to both neighbouring crossings, out-of-range hits
                             and pileup tagging, then the presets in a link stall of
-                            ``preset``
+                            ``preset``. In release 1.2 it also fills every slot number
+                            of every bank past eight hits, one bank every ten crossings,
+                            requiring each full record on time with ``dropped`` and
+                            ``SLOT_FULL`` counting each, and reopens a slot by a preset
+                            while its record is read out, requiring the unread hits in
+                            ``REUSED`` and none in the next record of that slot
 ``underflow``               an ``rx_clk`` stopped for a few cycles, checking that the read
                             side holds and repeats no word, then another ``rx_clk`` 5%
                             fast with no idle words, checking that ``OVERFLOWS`` and
