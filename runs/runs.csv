@@ -55,3 +55,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 030,2026-12-23,bxa_top,signoff,0.108,0.000,0.105,,0,8003681
 031,2026-12-23,bxa_lane,eco1,0.085,0.000,0.105,,0,1563831
 031,2026-12-24,bxa_top,eco1,0.101,0.000,0.114,,0,8003681
+032,2026-12-24,bxa_lane,bench,,,,,,
+032,2026-12-24,bxa_top,bench,,,,,,
