@@ -169,8 +169,9 @@ for ``slot_ready``. The one exception is a core soft reset of the lane, which st
 link at once, even inside a record (see Resets). The lane sends one record for every crossing whose slot closes, in
 crossing order, even a record with no hits. The lane's store of owed records holds eight
 runs of consecutive crossings, and each ``BX_PRESET`` jump starts a new run. A crossing
-can get no record only if ``slot_ready`` stays low across eight or more jumps, at the jump
-that finds all eight runs owed. The next record then has ``dropped`` set, the event of
+gets no record when it closes while all eight runs are owed and does not continue the
+newest run, until the oldest run has been read out. The runs owed when a stall begins
+count. The next record then has ``dropped`` set, the event of
 that crossing has the lane's ``late`` bit set, and the slot's hits are counted in
 ``REUSED`` when the slot reopens. The first word of a record holds the lane
 header item in bits 31:0 and the first hit item, or 0, in bits 63:32. Each further word
@@ -209,15 +210,18 @@ in the order in which they were written to the bank. A hit goes to bank
 ``(chip * 256 + pixel) mod BANKS``.
 
 A hit refused because its slot already holds eight hits of that bank sets ``dropped`` on
-the record of that slot. Any other dropped hit sets the flag on the next record that the
-lane sends after the drop, whatever crossing the hit belonged to, because a hit refused at
-its bank or at a full write queue is dropped after the records before it have left. The
-drop counters give the exact count.
+the record of that slot. Any other dropped hit sets the flag on the next record whose
+header the lane forms after the drop, whatever crossing the hit belonged to. The lane
+forms a header, and takes its flags, once at most one word of earlier records waits for
+``slot_ready``, so during a stall a flag can come one record after the next record sent.
+The drop counters give the exact count.
 
 Pileup tag. Where two or more hits of one slot and one bank share chip and pixel, each of
 them but the one nearest the in-time window is tagged. The distance of a hit is 0 when
 ``win_lo <= time <= win_hi``, ``win_lo - time`` below the window and ``time - win_hi``
-above it. Of hits at equal distance the one written first is kept untagged.
+above it. Of hits at equal distance the one written first is kept untagged. When ``win_lo`` is
+above ``win_hi``, a time below ``win_lo`` counts as below the window, and any other time as
+above it.
 
 Uplinks (``up0_``, ``up1_``)
 ----------------------------
@@ -255,12 +259,18 @@ that does not fit in its queue when it is written is dropped whole and counted, 
 next event written to that queue has ``overload`` set.
 
 At the strobe that starts crossing c, each lane closes the slot of crossing c-16 and
-sends its record with that crossing number. Hits stored in that slot for another crossing
+sends its record with that crossing number. Each lane registers ``bx_strobe``, so the slot
+of c-16 closes, and the slot of c+8 opens, at the core edge after the one that samples the
+strobe of crossing c. A bank write at that edge is refused by both. Hits stored in that slot for another crossing
 (after a preset) are dropped, counted in ``REUSED``, and the record has ``dropped`` set.
 A preset to an earlier crossing makes the lane close again slots that it closed before the
 jump, and it sends a record for each close. Hits that such a slot still holds at its second
 close, because its record has not been read out of the bank yet (the slot link is stalled),
 are dropped and counted in ``REUSED`` as well, and the record has ``dropped`` set.
+An owed record carries the hits its slot holds when its read-out starts. After a preset
+back it can carry hits stored since the slot reopened, and the record of the later close
+then has none of them. A hit for a crossing whose slot a preset back has reopened is either
+stored or counted in ``LATE``, and which is free.
 
 Register port (``cfg_``)
 ------------------------
@@ -271,7 +281,9 @@ high. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` must stay constant from the ris
 ``cfg_rdata`` is valid in that cycle (0 for a write). ``cfg_req`` may stay high into a
 new access in the cycle after ``cfg_ack``. A top register is acknowledged within 4 cycles.
 A lane register within 8 cycles, and a calibration entry within 8 cycles after a cycle in
-which the lane's walk pipeline has no hit for that SRAM. At the lane's port a calibration
+which the lane's walk pipeline has no hit for that SRAM. This bound is counted at the
+lane's port. The top's port adds its forwarding, so a calibration access to an idle lane
+takes 11 cycles there. At the lane's port a calibration
 write is acknowledged in the cycle after the SRAM write, and a calibration read four
 cycles after the SRAM read. An address that selects nothing reads 0 and ignores writes.
 
@@ -351,12 +363,20 @@ soft reset request in the cycle of its      ``cfg_ack`` in the next cycle, while
 SRAM write                                  ``cfg_core_in_reset`` is already high, and the
                                             top completes the access as done, without
                                             REFUSED.
-``BX_PRESET`` write and a strobe in one     That strobe starts the preset crossing.
-cycle
+``BX_PRESET`` write and a strobe            The first strobe sampled at the ``bx_strobe``
+                                            pin at or after the edge that first samples
+                                            ``cfg_req`` of the ``BX_PRESET`` write starts
+                                            the preset crossing.
+``WINDOW`` write and a slot's read-out      Each hit is judged with the ``WINDOW`` value
+                                            in force when it is read from its bank, so the
+                                            hits of one slot can be judged under the old
+                                            and the new value.
 Bank write and slot read-out in one cycle   The write wins while the bank's write queue
                                             holds two or more hits, else the read-out.
 Two hits for one bank in one cycle          Both enter the write queue, the low half first.
 Hit for a full write queue                  The hit is dropped and counted in QUEUE_FULL.
+                                            A queue that writes a hit to its bank in the
+                                            same cycle is not full for an arriving hit.
 ``TOT_MIN`` write and a hit at the cut      A hit that passes the cut in the cycle in
                                             which the lane drives ``cfg_ack`` for the
                                             write, or later, is judged against the new
@@ -377,13 +397,16 @@ record words) and the SRAMs' contents are not reset, so they hold unknown values
 written, and no output shows them while its valid is low. In ``func`` the ``scan_out`` ports
 show the last flop of each chain, which can be such a data register, so they are unknown
 after reset and carry meaning only in ``shift``. A lane's
-``cfg_core_in_reset`` stays high for six core cycles after ``rst_n`` rises, and its
-``cfg_rx_in_reset`` until the rx domain's release has crossed back, so register accesses
-to a lane in those cycles are refused by the top. The rx domain shows itself ready at the
+``cfg_core_in_reset`` stays high for six core cycles after ``rst_n`` rises, and the top
+refuses register accesses to the lane in those cycles. Its ``cfg_rx_in_reset`` stays high
+until the rx domain's release has crossed back, and accesses in that time are done, also
+for a lane whose ``rx_clk`` does not run. The rx domain shows itself ready at the
 sixth ``rx_clk`` edge after ``rst_n`` rises, and ``cfg_rx_in_reset`` falls at the third or
 fourth ``clk_core`` edge after that, because the ready flag crosses through a two-flop
 synchronizer. At equal clock rates this is seven to ten core cycles after ``rst_n``.
 ``RESTARTS`` reads 1 after ``rst_n``, because the elastic buffer's first start counts.
+The first strobe that a lane's core domain samples after leaving reset closes a slot and
+gives the lane's first record.
 Words and hits that are lost while a domain is held in reset, or while the elastic buffer
 restarts, are not counted in any hit counter; the ``reset`` and ``buffer`` flags of the
 next record show them. An elastic buffer overflow or underflow that the read side found
@@ -398,8 +421,11 @@ four cycles after the domain has left reset. While it is high the top discards a
 record from that lane, flags the lane in every event, and refuses register accesses to
 it. A calibration write that reached the SRAM in the cycle in which ``cfg_core_reset``
 rose is still acknowledged by the lane in the next cycle, and the top takes that
-acknowledge, because the calibration SRAMs are not reset and the entry has changed. Core soft reset clears the lane's counters, slots and queues; the rx domain keeps
-running and the elastic buffer restarts when the core leaves reset. From release 1.2 it
+acknowledge, because the calibration SRAMs are not reset and the entry has changed. Core soft reset clears the lane's counters, slots and queues and returns
+``WINDOW`` to its reset value. The rx domain keeps running and the elastic buffer restarts
+when the core leaves reset. A request of any length, a single cycle included, gives a full
+reset of the core domain. A hit for a slot that a core soft reset cleared is refused and
+counted in ``EARLY`` or ``LATE``. From release 1.2 it
 also clears ``TOT_MIN``, so the lane keeps every hit after the reset until ``TOT_MIN`` is
 written again, and clears ``LOW_TOT`` with the other counters.
 

@@ -73,8 +73,8 @@ them.
 
 The lane merge keeps the records that it owes the slot link as runs of consecutive
 crossings, so a long stall of ``slot_ready`` costs no storage per crossing. Only a
-``BX_PRESET`` jump starts a new run. The store holds eight runs, which covers a jump at
-every strobe of a stall of seven crossings. A slot is read out at most eight crossings
+``BX_PRESET`` jump starts a new run. The store holds eight runs, counting those already
+owed when a stall begins. A slot is read out at most eight crossings
 after it closes, so a longer stall already loses hits. A crossing that closes while all
 eight runs are owed gets no record (see *Maryport-BXA interface*, section Slot link).
 
@@ -173,7 +173,9 @@ side first runs from between the 19th and the 21st ``clk_core`` edge after ``rst
 so comparison 1 is made at the first strobe that reaches the lane from then on. A move is made on an idle word only: a skip drops one idle word (the read
 pointer steps by two) and a hold inserts one idle word (the pointer stays). A valid word
 is therefore never lost or repeated by a move. A move waits for the next idle word at the
-read side, so you must give each lane idle words for the buffer to follow drift.
+read side, so you must give each lane idle words for the buffer to follow drift. Jitter on
+``rx_clk`` can cause an underflow while the buffer follows drift. It loses and repeats no
+word.
 
 Overflow. The read side detects an overflow from the synchronized write pointer, which
 steps by one and therefore always shows a true value. It declares an overflow when d
@@ -379,8 +381,8 @@ from them as follows.
 Lane inputs. The PHY abuts the block and each lane's top pins lie directly below its
 partition's ``rx_`` pins, so the top adds only a port buffer and a short wire, together
 at most 0.15 ns. The partition's ``rx_`` inputs therefore get an input delay of 2.35 ns.
-``rx_clk`` passes a similar buffer on its way to the partition, which moves the reference
-later by about the same amount, so the figure is conservative.
+``rx_clk`` reaches the partition without a buffer, and the budget counts from its edge at
+the pin.
 
 North pins of the partition. The ``bx_`` and ``cfg_`` inputs and the ``slot_`` and
 ``cfg_`` outputs run between a top register and a partition register, both on
@@ -423,8 +425,7 @@ a latency equal to the mean arrival at the top's port registers. This is planned
 of a partition's flops, to which the top's flops are balanced). As the chip integrator,
 you must give the PHY strip and the slow-control block that latency. A difference is
 taken from the 2.2 ns and 3.1 ns budgets on one side or the other. The ``rx_clk`` input
-budget likewise counts from the arrival of ``rxN_clk`` at the input registers, near
-1.0 ns after the pin, and the PHY's launch must be timed to that arrival. The fast corner
+budget counts from the ``rxN_clk`` edge at the block's pin. The fast corner
 is checked with its own insertion, on the assumption that the outside clocks scale with
 the block's.
 
