@@ -474,6 +474,9 @@ Level           Cells             SRAMs
 Block           136,103           18
 =============== ================= ===============================================
 
+The requirements estimate the block at about 88,000 cells at ``BANKS`` = 2, which leaves
+about 17,000 a partition beside a top of 20,000, so both levels are above their estimate at
+the size that is built, the partition by 69% and the block by 58% (release 1.1 synthesis).
 Each lane then sustains half a hit per core cycle, and the workload loads the event
 queues to about 55% rather than the plan's 85%.
 
