@@ -114,16 +114,19 @@ layout-check-%: $(B)/%/final/final.gds
 
 # Continuous integration: lock, design, bench, mutants and coverage with the reference model's own
 # cases, beside both levels through routing with their early sign-off, floorplan, equivalence and
-# layout checks. Run it with make -j 4: the levels' stages run in order, the checks beside them.
+# layout checks. Run it with make -j 8: the levels' stages run in order, the checks beside them.
 ci: ci-function ci-bxa_lane ci-bxa_top
 	@echo "ci: every check passed"
 
-# The two function runs are the longest jobs of CI, so each gets six bench jobs.
-CI_JOBS ?= 6
+# Each configuration with a bench list of its own gets its function run. They go beside the
+# layouts, which are the longest jobs, so each takes two bench jobs.
+CI_JOBS ?= 2
 
-ci-function:
-	signoff run signoff/bxa_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(B)/signoff/ci_function
+ci-function: ci-function-bxa_lane ci-function-bxa_top
 	python3 model/bxa_model.py --self-test
+
+ci-function-bxa_lane ci-function-bxa_top: ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(B)/signoff/ci_function_$*
 
 ci-bxa_lane ci-bxa_top: ci-%: % early-% check-floorplan-% equiv-% layout-check-%
 
@@ -148,7 +151,7 @@ own-checks: scan-shift-bxa_lane scan-shift-bxa_top xcheck-bxa_lane xcheck-bxa_to
 own-negative: scan-shift-negative xcheck-negative latency-negative targets-negative \
   gray-table-negative handoff-compare-negative
 
-.PHONY: ci ci-function ci-bxa_lane ci-bxa_top signoff signoff-bxa_lane signoff-bxa_top own-checks own-negative
+.PHONY: ci ci-function ci-function-bxa_lane ci-function-bxa_top ci-bxa_lane ci-bxa_top signoff signoff-bxa_lane signoff-bxa_top own-checks own-negative
 
 # Every testbench run in the four-state simulator, outside CI
 sim-bench:

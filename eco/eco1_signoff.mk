@@ -63,10 +63,12 @@ ci: ci-eco1
 
 ci-eco1: ci-eco1-function ci-eco1-bxa_lane ci-eco1-bxa_top
 
-ci-eco1-function: eco1-src
-	signoff run signoff/bxa_top_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
-	  --out $(SIGNOFF_DIR)/ci_eco1_function
+ci-eco1-function: ci-eco1-function-bxa_lane ci-eco1-function-bxa_top
 	python3 $(ECO1_SRC)/model/bxa_model.py --self-test
+
+ci-eco1-function-bxa_lane ci-eco1-function-bxa_top: ci-eco1-function-%: eco1-src
+	signoff run signoff/$*_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
+	  --out $(SIGNOFF_DIR)/ci_eco1_function_$*
 
 ci-eco1-bxa_lane ci-eco1-bxa_top: ci-eco1-%: eco1-% equiv-%_eco1 layout-check-eco1-%
 
@@ -74,7 +76,7 @@ layout-check-eco1-%: eco1-%
 	signoff run signoff/$*_eco1.toml --only macros,grid,routing,sdc,constrained,slack,frozen -j 2 \
 	  --out $(SIGNOFF_DIR)/$*_eco1.layout
 
-.PHONY: ci-eco1 ci-eco1-function ci-eco1-bxa_lane ci-eco1-bxa_top
+.PHONY: ci-eco1 ci-eco1-function ci-eco1-function-bxa_lane ci-eco1-function-bxa_top ci-eco1-bxa_lane ci-eco1-bxa_top
 
 # Frozen exceptions of each level, from its ECO's change report
 eco1-frozen: eco1-bxa_lane eco1-bxa_top
