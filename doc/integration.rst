@@ -132,12 +132,13 @@ Clock latency at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``clk_core`` budgets count from the mean clock arrival at the top's own registers, not
-from the ``clk_core`` pin. The top's registers are balanced to the mean arrival at the
-partitions' registers. The budgets are therefore only met if the chip gives the PHY strip
-(which captures the uplinks) and the slow-control block (which drives the strobe and the
-register port) their ``clk_core`` with the latency below, counted from the edge at the
-block's ``clk_core`` pin. A difference in either direction comes out of the 2.2 ns and
-3.1 ns budgets, on one side of the pin or the other.
+from the ``clk_core`` pin. The hand-off constraints give that reference as one register clock
+pin for each corner (see Hand-off files). The top's registers are balanced to the mean
+arrival at the partitions' registers. The budgets are therefore only met if the chip gives
+the PHY strip (which captures the uplinks) and the slow-control block (which drives the
+strobe and the register port) their ``clk_core`` with the latency below, counted from the
+edge at the block's ``clk_core`` pin. A difference in either direction comes out of the
+2.2 ns and 3.1 ns budgets, on one side of the pin or the other.
 
 ======== ============== ================================ ================================
 Corner   Conditions     ``clk_core`` latency to give     ``rxN_clk`` mean inside, for
@@ -306,11 +307,11 @@ File                            Corners and modes        Content
 ``LEVEL.v``                                              final netlist
 ``LEVEL_CORNER.spef``           slow, typ, fast          extracted parasitics of the sign-off
                                                          run
-``LEVEL.func.sdc``              ``func``                 constraints of the functional mode
-``LEVEL.shift.sdc``             ``shift``                constraints of scan shift
+``LEVEL.MODE.CORNER.sdc``       ``func``, ``shift``;     constraints of the mode, with the
+                                slow, typ, fast          budget references of the corner
 ``bxa_lane.crossings.sdc``      ``func``                 crossing exceptions of the
                                                          partition, which its functional
-                                                         file reads from beside itself
+                                                         files read from beside themselves
 =============================== ======================== ===================================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each
@@ -325,6 +326,24 @@ reset's timing at the chip.
 
 In run 030 every case passed, and the worst difference outside ``rst_n`` was 64 ps, at
 ``cfg_rdata[2]`` of the partition in shift at the slow corner.
+
+Most port budgets count from the mean clock arrival at the registers of the level (see Clock
+latency at the chip). The project's constraints find that arrival with a helper of the
+sign-off command, which you do not need. For each clock of those budgets, a hand-off
+constraints file names the register clock pin nearest the mean arrival in the routed layout
+at its corner, as the sign-off run found it, and the input and output delays count from that
+pin (``-reference_pin``). A comment above each reference gives the pin's arrival and the
+mean. The pin is chosen again at every corner, so you must read the file of the corner that
+you time. A clock that reaches no register of the level counts from its pin, as ``rxN_clk``
+does at the top. The files set every clock as propagated and source nothing but the
+partition's crossings file.
+
+``make handoff-compare`` checks the constraints as well as the views. It times each level in
+every mode and corner once with its hand-off constraints alone, in a session that refuses any
+file outside the hand-off folder, and once with the project's constraints, on the same
+netlist and parasitics in the sign-off command's timer. The port slacks must agree within
+0.5 ps. A file without its ``clk_core`` reference, or one that sources the helper, fails
+(``make handoff-compare-negative``).
 
 Release 1.2
 -----------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Liberty views against flat timing at the ports"""
+"""Port timing of the two sides of a hand-off check"""
 
 import argparse
 import collections
@@ -11,6 +11,20 @@ KIND_NAMES = {
     "hold": "earliest input arrival (hold)",
     "output_max": "clock to output, late",
     "output_min": "clock to output, early",
+}
+SLACK_NAMES = {
+    "setup": "input setup slack",
+    "hold": "input hold slack",
+    "output_max": "output setup slack",
+    "output_min": "output hold slack",
+}
+
+# Each side's table, and its name in the messages
+SIDES = {
+    "view": "view",
+    "flat": "layout",
+    "handoff": "hand-off constraints",
+    "signed": "project constraints",
 }
 
 
@@ -41,10 +55,12 @@ def read_table(path, problems):
     return rows
 
 
-def compare_case(name, folder, tolerance, problems, excluded):
+def compare_case(name, folder, tolerance, problems, excluded, sides):
     """Compare one level, mode and corner. Return {kind: (difference, port)} of the worst ports."""
-    view = read_table(f"{folder}/view.tsv", problems)
-    flat = read_table(f"{folder}/flat.tsv", problems)
+    first, second = sides
+    view_name, flat_name = SIDES[first], SIDES[second]
+    view = read_table(f"{folder}/{first}.tsv", problems)
+    flat = read_table(f"{folder}/{second}.tsv", problems)
     if view is None or flat is None:
         return None
     worst = {}
@@ -52,37 +68,37 @@ def compare_case(name, folder, tolerance, problems, excluded):
     for key in sorted(set(view) | set(flat)):
         port, kind = key
         if key not in view:
-            problems.append(f"{name}: port {port} has no {kind} row in the view")
+            problems.append(f"{name}: port {port} has no {kind} row in the {view_name}")
             continue
         if key not in flat:
-            problems.append(f"{name}: port {port} has no {kind} row in the layout")
+            problems.append(f"{name}: port {port} has no {kind} row in the {flat_name}")
             continue
         view_clock, view_value = view[key]
         flat_clock, flat_value = flat[key]
         if port in excluded:
             shown = "untimed" if view_value is None or flat_value is None else \
                 f"{(view_value - flat_value) * 1000:+.0f} ps"
-            print(f"compare: {name}: {port} {kind} not judged, view on {view_clock}, "
-                  f"layout on {flat_clock}, {shown}")
+            print(f"compare: {name}: {port} {kind} not judged, {view_name} on {view_clock}, "
+                  f"{flat_name} on {flat_clock}, {shown}")
             continue
         if view_value is None and flat_value is None:
             untimed += 1
             continue
         if view_value is None:
-            problems.append(f"{name}: missing arc, {port} {kind} is timed in the layout "
-                            f"({flat_value:.3f} ns) and not in the view")
+            problems.append(f"{name}: missing arc, {port} {kind} is timed in the {flat_name} "
+                            f"({flat_value:.3f} ns) and not in the {view_name}")
             continue
         if flat_value is None:
-            problems.append(f"{name}: extra arc, {port} {kind} is timed in the view "
-                            f"({view_value:.3f} ns) and not in the layout")
+            problems.append(f"{name}: extra arc, {port} {kind} is timed in the {view_name} "
+                            f"({view_value:.3f} ns) and not in the {flat_name}")
             continue
         if view_clock != flat_clock:
-            problems.append(f"{name}: {port} {kind} relates to {view_clock} in the view "
-                            f"and to {flat_clock} in the layout")
+            problems.append(f"{name}: {port} {kind} relates to {view_clock} in the {view_name} "
+                            f"and to {flat_clock} in the {flat_name}")
         difference = view_value - flat_value
         if abs(difference) > tolerance:
             problems.append(f"{name}: {port} {kind} differs by {difference * 1000:+.0f} ps "
-                            f"(view {view_value:.3f} ns, layout {flat_value:.3f} ns)")
+                            f"({view_name} {view_value:.3f} ns, {flat_name} {flat_value:.3f} ns)")
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, port)
     print(f"compare: {name}: {len(flat)} port rows, {untimed} untimed on both sides")
@@ -96,10 +112,16 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--exclude", action="append", default=[], metavar="PORT=REASON",
                         help="a port that is reported but not judged, with the reason")
+    parser.add_argument("--sides", nargs=2, choices=sorted(SIDES), default=["view", "flat"],
+                        help="the two tables of each case, the difference taken first minus second")
+    parser.add_argument("--slack", action="store_true", help="the tables hold port slacks")
     parser.add_argument("cases", nargs="+", help="LEVEL.MODE.CORNER")
     arguments = parser.parse_args()
+    kind_names = SLACK_NAMES if arguments.slack else KIND_NAMES
+    first, second = (SIDES[side] for side in arguments.sides)
 
-    print(f"compare: tolerance {arguments.tolerance * 1000:.0f} ps, {arguments.reason}")
+    print(f"compare: {first} against {second}, tolerance {arguments.tolerance * 1000:g} ps, "
+          f"{arguments.reason}")
     excluded = {}
     for entry in arguments.exclude:
         port, _, reason = entry.partition("=")
@@ -112,9 +134,9 @@ def main():
     results = collections.OrderedDict()
     for name in arguments.cases:
         results[name] = compare_case(name, f"{arguments.folder}/{name}", arguments.tolerance,
-                                     problems, excluded)
+                                     problems, excluded, arguments.sides)
 
-    # Print the worst difference of each case and kind, view minus layout
+    # Print the worst difference of each case and kind, first side minus second
     print()
     print(f"{'level.mode.corner':<22} {'kind':<31} {'worst':>8}  port")
     for name, worst in results.items():
@@ -124,7 +146,7 @@ def main():
         for kind in KINDS:
             if kind in worst:
                 difference, port = worst[kind]
-                print(f"{name:<22} {KIND_NAMES[kind]:<31} {difference * 1000:+6.0f} ps  {port}")
+                print(f"{name:<22} {kind_names[kind]:<31} {difference * 1000:+6.0f} ps  {port}")
     print()
 
     for problem in problems:
@@ -132,7 +154,7 @@ def main():
     if problems:
         print(f"compare: FAIL, {len(problems)} problems in {len(arguments.cases)} cases")
         return 1
-    print(f"compare: PASS, {len(arguments.cases)} cases within {arguments.tolerance * 1000:.0f} ps")
+    print(f"compare: PASS, {len(arguments.cases)} cases within {arguments.tolerance * 1000:g} ps")
     return 0
 
 

@@ -5,7 +5,7 @@ set level $::env(PORT_LEVEL)
 set mode $::env(PORT_MODE)
 set corner $::env(PORT_CORNER)
 set table_file $::env(PORT_TABLE)
-set work_dir [file dirname $table_file]
+set work_dir [file rootname $table_file]
 file mkdir $work_dir
 puts "port timing: $level $side, $mode mode, $corner corner"
 
@@ -102,30 +102,71 @@ if {$side eq "view"} {
     read_spef $spef
   }
   puts "port timing: parasitics $spef"
+} elseif {$side eq "level"} {
+  # Read the level as sign-off times it, with the partitions by their functional views
+  set spef [need_file $::env(PORT_SPEF) "$level parasitics"]
+  read_lef $views/lef/sg13g2_tech.lef
+  read_lef $views/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $views/lef/$master.lef
+  }
+  if {$level eq "bxa_top"} {
+    read_lef [need_file $::env(PORT_LANE_LEF) "bxa_lane abstract"]
+    read_liberty [need_file $::env(PORT_LIB) "bxa_lane Liberty view"]
+  }
+  read_verilog $netlist
+  link_design $level
+  read_spef $spef
+  puts "port timing: parasitics $spef"
 } else {
   error "port timing: unknown side $side"
 }
 
 # Read the mode's constraints as the views were written, without the port driver. The view has
-# no registers inside, so it skips the partition's crossing exceptions, which name them. It keeps
-# the 5% derate, because the views hold nominal delays and a user derates them as the layout.
+# no registers inside, so it skips the partition's crossing exceptions and the reference pins,
+# which name them. It keeps the 5% derate, because the views hold nominal delays and a user
+# derates them as the layout. The level side reads the constraints whole, as sign-off does.
 foreach extra [glob -nocomplain [file dirname $source_sdc]/*.crossings.sdc] {
   file copy -force $extra $work_dir
 }
-set sdc $work_dir/$level.$mode.$side.sdc
+set sdc $work_dir/[file tail $source_sdc]
 set channel [open $source_sdc r]
 set lines [split [read $channel] \n]
 close $channel
 set channel [open $sdc w]
 foreach line $lines {
   set trimmed [string trimleft $line]
-  if {[string match "set_driving_cell *" $trimmed]} continue
+  if {$side ne "level" && [string match "set_driving_cell *" $trimmed]} continue
   if {$side eq "view" && [string match "source *crossings.sdc*" $trimmed]} continue
+  if {$side eq "view"} {
+    regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
+  }
   puts $channel $line
 }
 close $channel
-set ::clock_tree_built 1
+
+# Refuse every file outside the work folder, so that hand-off constraints must stand alone
+set standalone [expr {[info exists ::env(PORT_STANDALONE)] && $::env(PORT_STANDALONE)}]
+proc refuse_outside {folder command operation} {
+  set file [file normalize [lindex $command end]]
+  if {[file dirname $file] ne $folder} {
+    error "port timing: the hand-off constraints source $file, outside their own folder"
+  }
+}
+if {$standalone} {
+  trace add execution source enter [list refuse_outside [file normalize $work_dir]]
+} else {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
+if {$standalone} {
+  foreach helper {at_mean_arrival mean_clock_arrival} {
+    if {[info commands $helper] ne ""} {
+      error "port timing: $helper is defined after reading the hand-off constraints"
+    }
+  }
+  puts "port timing: $source_sdc read alone"
+}
 set_propagated_clock [all_clocks]
 
 # Skip the clock ports, which start clocks and no data
@@ -158,6 +199,8 @@ proc arrival {port delay} {
   return [expr {$delay eq "max" ? max($rise, $fall) : min($rise, $fall)}]
 }
 
+# The level side gives each port's slack, which counts from the reference of its budget
+set value_kind [expr {$side eq "level" ? "slack" : "arrival"}]
 set channel [open $table_file w]
 set timed 0
 set untimed 0
@@ -181,11 +224,12 @@ foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
     set slack [get_property $path slack]
     set clock [get_name [get_property $path [expr {$from eq "-from" ? "endpoint_clock" : "startpoint_clock"}]]]
     set pin [get_ports $port]
-    switch $kind {
-      setup { set value [expr {[arrival $pin max] + $slack}] }
-      hold { set value [expr {[arrival $pin min] - $slack}] }
-      output_max { set value [arrival $pin max] }
-      output_min { set value [arrival $pin min] }
+    switch $value_kind/$kind {
+      arrival/setup { set value [expr {[arrival $pin max] + $slack}] }
+      arrival/hold { set value [expr {[arrival $pin min] - $slack}] }
+      arrival/output_max { set value [arrival $pin max] }
+      arrival/output_min { set value [arrival $pin min] }
+      default { set value $slack }
     }
     puts $channel [format "%s\t%s\t%s\t%.4f" $port $kind $clock $value]
     incr timed
