@@ -6,6 +6,9 @@ set sdc_file constraints/bxa_top.func.sdc
 # Partition
 set partition_master bxa_lane
 set partition_views build/bxa_lane/abstract
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_views $::env(PARTITION_VIEWS)
+}
 
 # Floorplan
 set lane_channel 50.0
