@@ -397,9 +397,11 @@ Item                                State
 =================================== ========================================================
 Gray pointer buses                  four against eight, because the read pointer no longer
                                     crosses (run 013)
-SRAMs                               18 at ``BANKS`` = 2 against the 26 of ``BANKS`` = 4, the
-                                    size nearest the planned cell counts at the first
-                                    full-size synthesis (run 010)
+SRAMs                               18 at ``BANKS`` = 2 against the 26 of ``BANKS`` = 4, set
+                                    at the first full-size synthesis (run 010)
+Cells                               28,659 a partition and 138,631 for the block at
+                                    ``BANKS`` = 2, against the requirements' estimates there
+                                    of about 17,000 and 88,000 (run 030)
 =================================== ========================================================
 
 The rows hold no decap cells. Decap placed after routing broke a Metal1 rule beside the
