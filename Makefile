@@ -186,3 +186,5 @@ include tools/equiv.mk
 include flow/handoff/handoff.mk
 include eco/eco1.mk
 include eco/eco1_signoff.mk
+include eco/eco2.mk
+include eco/eco2_signoff.mk
