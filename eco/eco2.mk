@@ -91,12 +91,13 @@ $(B)/bxa_top_eco2/$(1).sum: $(B)/bxa_top_eco2/$(input_$(1)) $(eco2_lane_view_fil
 	@tclsh flow/common/stamp.tcl $$@ $(B)/bxa_top_eco2/$(input_$(1)) $(call script,bxa_top,$(1)) \
 	  $(subst $(B)/bxa_top/,$(B)/bxa_top_eco2/,$(call extra_$(1),bxa_top)) flow/bxa_top/setup.tcl \
 	  flow/common/open.tcl flow/common/cells.tcl $(wildcard constraints/bxa_top.*.sdc) tools/tools.mk \
-	  $(eco2_lane_view_files)
+	  flow/bxa_top/eco2_settings.tcl $(eco2_lane_view_files)
 
 $(B)/bxa_top_eco2/$(1)/$(or $(output_$(1)),$(1).def): $(B)/bxa_top_eco2/$(1).sum
 	@mkdir -p $$(@D)
 	LEVEL=bxa_top STAGE=$(1) STAGE_INPUT=$(B)/bxa_top_eco2/$(input_$(1)) STAGE_DIR=$$(@D) \
-	  PARTITION_VIEWS=$(eco2_lane_views) $$(PNR) $(call script,bxa_top,$(1)) 2>&1 | tee $$(@D)/$(1).log
+	  PARTITION_VIEWS=$(eco2_lane_views) LEVEL_SETTINGS=flow/bxa_top/eco2_settings.tcl \
+	  $$(PNR) $(call script,bxa_top,$(1)) 2>&1 | tee $$(@D)/$(1).log
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call eco2_top_stage,$(stage))))
 

@@ -87,7 +87,8 @@ early-bxa_top_eco2: $(B)/bxa_top_eco2/detail_place/detail_place.def
 	signoff run signoff/bxa_top_eco2.toml --early $< --out $(SIGNOFF_DIR)/bxa_top_eco2.early
 
 check-floorplan-bxa_top_eco2: $(B)/bxa_top_eco2/detail_place/detail_place.def
-	LEVEL=bxa_top STAGE_INPUT=$< PARTITION_VIEWS=$(eco2_lane_views) $(PNR) flow/check_floorplan.tcl
+	LEVEL=bxa_top STAGE_INPUT=$< PARTITION_VIEWS=$(eco2_lane_views) \
+	  LEVEL_SETTINGS=flow/bxa_top/eco2_settings.tcl $(PNR) flow/check_floorplan.tcl
 
 .PHONY: ci-eco2 ci-eco2-function ci-eco2-function-bxa_lane ci-eco2-function-bxa_top ci-eco2-bxa_lane
 .PHONY: ci-eco2-bxa_top layout-check-eco2-bxa_lane layout-check-eco2-bxa_top early-bxa_top_eco2

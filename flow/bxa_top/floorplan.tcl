@@ -71,6 +71,19 @@ puts [format "floorplan: port buffer strip %d rows and %.1f halo = %.2f um" \
 set core_width $row_width
 set core_height [snap_up [expr {$port_strip + $lane_height + $strip}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
+
+# Keep the die under the specification's area ceiling, whole rows only, which packs the strip
+# above its utilization when the top's cells need more
+set limits [open signoff/$design.limits.toml r]
+if {![regexp {figure = "die_area_um2"\s*\nmax = (\d+)} [read $limits] -> die_ceiling]} {
+  error "floorplan: no die_area_um2 ceiling in signoff/$design.limits.toml"
+}
+close $limits
+set ceiling_height [expr {$die_ceiling / $die_width - 2 * $core_margin_y}]
+if {$core_height > $ceiling_height} {
+  set core_height [expr {floor($ceiling_height / $row_height) * $row_height}]
+  puts [format "floorplan: core height held to %.2f um by the %.0f um2 die ceiling" $core_height $die_ceiling]
+}
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: core %.2f x (%.2f port strip + %.2f partition + %.2f strip) = %.2f x %.2f um" \
   $core_width $port_strip $lane_height [expr {$core_height - $port_strip - $lane_height}] \

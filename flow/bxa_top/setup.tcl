@@ -71,6 +71,11 @@ foreach view [list $partition_views/$partition_master.lef {*}[dict values $parti
 }
 read_lef $partition_views/$partition_master.lef
 
+# Settings of a later release, where its flow names them
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+  source $::env(LEVEL_SETTINGS)
+}
+
 # Clock tree and repair
 set cts_cluster_size 8
 set cts_cluster_diameter 60
