@@ -265,3 +265,66 @@ and the frozen comparison before any work on it, and five cases were fixed in it
      - Medium
      - The revision is a separate read-only register, ``REVISION`` at 0x0005.
      - bench run ``tot_threshold`` (``ID`` and ``REVISION``) and ``workload``
+
+ECO 2
+-----
+
+Release 1.2 was loaded with the inputs below, all within the rated load, and each loss was
+traced to its cause before ECO 2 was planned. A fifth case concerns the hand-off
+constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E2-1
+     - One lane sends a record of 12 hits (7 words) every 24th crossing, the others header
+       records. The record is offered in cycle 15 of its window, its event is written in
+       cycle 33, and the window that opens in cycle 32 finds all eight table entries in
+       use, so that window's event is dropped and every lane's record of it is late. Six
+       hits in every lane in one crossing lose windows the same way.
+     - High
+     - The table holds sixteen windows. The largest crossings that lose no window are
+       stated in *Maryport-BXA specification*, section Event builder.
+     - bench run ``window_table`` (fails on release 1.2, passes)
+   * - E2-2
+     - One lane sends eight hits in one bank every eighth crossing. The record is on time
+       in cycle 16, its five words hold the slot link until cycle 20, and the next record,
+       with no hits, is offered in cycle 17 of its own window, after the four-strobe window
+       ended. A record behind a 12-hit record, or behind the read-out of its bank, is late
+       the same way.
+     - High
+     - The window lasts eight strobes, until the lane reopens the slot, so it covers the
+       read-out and the link wait of the records before it.
+     - bench run ``link_follow`` (fails on release 1.2, passes)
+   * - E2-3
+     - Six hits in one bank every twelfth crossing of a lane: the next burst arrives during
+       the read-out, the write wins every cycle, the six reads take eleven cycles and the
+       record is offered after its four-strobe window. Random hits at 1.6 hits per cycle
+       made records late in 10 of 16 runs.
+     - High
+     - The eight-strobe window of E2-2. The example of five hits to one bank in two
+       crossings is no longer above the lane rate.
+     - bench runs ``bank_burst`` and ``random_rate`` (both fail on release 1.2 and pass)
+   * - E2-4
+     - An rx soft reset or ``rx_lock`` low removes the header of a crossing while its hit
+       words follow. The aligner is still locked with the previous crossing and stores
+       those hits in that crossing's open slot, with no flag set.
+     - High
+     - A break in the words (``rx_lock`` low, an rx soft reset, a buffer restart) ends the
+       lock. The write side marks the words stored while ``rx_lock`` is low, so the mark
+       reaches the aligner with the words.
+     - bench run ``lane_break`` (fails on release 1.2, passes)
+   * - E2-5
+     - The hand-off constraints source the sign-off command's SDC helper, which a chip's
+       timing tool does not have, and a plain clock in its place moves every ``clk_core``
+       budget from the mean register arrival to the ideal edge.
+     - Medium
+     - Each mode and corner gets its own hand-off constraints, with the register clock pin
+       nearest the mean arrival as the reference of the budgets.
+     - ``make handoff-compare`` and its negative case

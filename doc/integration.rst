@@ -374,14 +374,40 @@ up to 114 ps later at the slow corner, because the read multiplexer selects two 
 registers. At the top's ports the arcs moved by -131 ps (``cfg_wdata[29]``
 setup) to +72 ps (``scan_in[31]`` setup) at the slow corner.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 2 (*Maryport-BXA specification*, section ECO 2). It
+adds no register and no port. For the chip it changes the following:
+
+* An event can leave later. The builder's window of crossing n now ends at the strobe of
+  crossing n+24, not n+20, and an event is written once all four lane records are in or
+  the window has ended. An event that waits for a lane with no record, such as a lane in
+  core reset, therefore leaves up to four crossings later than in release 1.2.
+* Records that release 1.2 discarded as late at loads within the rated load are now on time,
+  so ``LATE0`` to ``LATE3`` and the events' ``late`` bits count less, and more hits reach
+  the event queues.
+* A break in a lane's words (``rx_lock`` low, an rx soft reset, a buffer restart) ends the
+  aligner's lock, so ``LOCK_LOSSES`` counts each break and the hit words up to the next
+  header are dropped and counted in ``UNLOCKED_HITS`` (*Maryport-BXA interface*, section
+  Lane words).
+* The top's outline is 15.12 um taller (3,528.96 by 2,283.12 um), because its strip holds
+  the event builder's larger table. The partition's outline, pins and LEF are release 1.1's.
+* The hand-off constraints come per mode and corner and carry their clock references (see
+  Hand-off files). ``make handoff-eco2`` writes release 1.3's views into
+  ``build/eco2/handoff``.
+
 Limits and open items
 ---------------------
 
 The design works within these stated limits:
 
-* Each lane sustains half a hit per core cycle at ``BANKS`` = 2. The block as a whole
-  sustains about 1.75 hits per cycle, which the two single-port event SRAMs set. Above that
-  rate whole events are dropped, counted and flagged.
+* Each lane sustains half a hit per core cycle at ``BANKS`` = 2, for random hits with up
+  to eight in a bank in one crossing and at most one word a crossing that carries two hits
+  for one bank. Several such words in close succession can overflow that bank's write
+  queue. The block as a whole sustains about 1.75 hits per cycle, which the two single-port
+  event SRAMs set, and about 1.6 with random hit counts, since an event's last word is often
+  half empty. Above that rate whole events are dropped, counted and flagged.
 * A lane frame must reach the pins between the strobe of its crossing and eight crossings
   later.
 * The elastic buffer moves only on idle words, so each lane must carry idle words for the

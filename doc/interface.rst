@@ -119,8 +119,13 @@ Bits      Field        Meaning
 The frame aligner locks after three consecutive header words whose crossing numbers
 increase by one. It loses lock on a header whose number is not the previous number plus
 one, and locks again by the same rule, with that header counted as the first of the
-next three. Hits that arrive while the aligner is not locked
-are dropped and counted. A lane frame must reach the pins between the strobe of its
+next three. From release 1.3 it also loses lock at a break in the words, which is any word
+while ``rx_lock`` is low, an rx soft reset of the lane, or a restart of the elastic buffer. A
+break that finds the aligner locked counts in ``LOCK_LOSSES``, and the first header after it
+then locks the aligner again at once if its number is the last number before the break plus
+one. Hits that arrive while the aligner is not locked
+are dropped and counted, so a hit whose header was lost in a break is never stored under
+another crossing. A buffer move or an underflow loses no word and is not a break. A lane frame must reach the pins between the strobe of its
 crossing and eight crossings later.
 
 Walk correction
@@ -247,8 +252,9 @@ Bits     Field               Meaning
 ======== =================== ===================================================
 
 Event timing. The window of crossing n opens at the strobe that starts crossing n+16,
-when every lane's slot of crossing n closes, and ends four strobes later, at the strobe
-of crossing n+20 in normal counting. Windows are counted in strobes, so a preset of the
+when every lane's slot of crossing n closes, and ends eight strobes later, at the strobe
+of crossing n+24 in normal counting, when every lane reopens that slot. Release 1.2 and
+earlier end it four strobes after it opens. Windows are counted in strobes, so a preset of the
 bunch counter ends the open windows on time. Lanes send a record only after its slot
 closes, so the first arrival never comes before the window opens. A record is on time if
 its first word is offered (``slot_valid`` high) before the window ends, even if the top

@@ -56,7 +56,10 @@ Lane merge                      joins the banks' hits of one crossing into one l
 =============================== ======================================================== ========
 
 The aligner keeps the hits that follow the third consecutive header, and drops those
-before it. The bank router compares each hit's TOT with ``TOT_MIN`` in the cycle in which it
+before it. A break in the words (``rx_lock`` low, an rx soft reset or a buffer restart) ends
+the lock, and the write side marks each word that it stores while ``rx_lock`` is low, in bit 0
+of the idle entry, so the break reaches the aligner with the words and needs no synchronizer
+of its own. A mark on an idle word that a skip drops is kept for the next word. The bank router compares each hit's TOT with ``TOT_MIN`` in the cycle in which it
 decodes the bank, so the cut adds no cycle to the latency, and a hit selected out never
 enters a write queue. Its low-TOT event goes to the register file through a registered
 two-bit step, like the other hit events. The slot of crossing n is n mod 32. It opens at the strobe of crossing n-8 and
@@ -107,12 +110,20 @@ Throughput
 A lane sustains ``BANKS``/4 hits per cycle, which is half a hit per cycle at ``BANKS`` = 2.
 Each hit costs a bank SRAM one write and one read, so at a quarter hit per bank per cycle
 a bank is busy half of its cycles, and the write queues absorb peaks of two hits in one
-cycle.
+cycle. The lane rate holds for random hits at that mean, with up to eight hits in a bank
+in one crossing and at most one word in a crossing that carries two hits for one bank,
+since the builder's window covers the read-out and the link waits that such bursts cause
+(runs ``bank_burst`` and ``random_rate``). Several words with two hits for one bank in
+close succession can overflow that bank's write queue of four hits: without that limit,
+one of 28 random runs lost one hit in ``QUEUE_FULL``.
 
 The block as a whole sustains about 1.75 hits per cycle. Every word of an event costs a
 write and a read of a single-port SRAM, so the two event queues together pass one word
 (two items) per cycle, which is eight items per crossing. One of these items is the event
-header, which leaves 7 hits per crossing. An uplink can send a word every cycle, but its
+header, which leaves 7 hits per crossing. An event with an even number of hits leaves half
+of its last word empty, so with random hit counts an event takes about a quarter word more
+than its items, and the queues are full at about 6.5 hits per crossing (1.6 hits per
+cycle). An uplink can send a word every cycle, but its
 queue delivers at most one word in two cycles, so at the aggregate rate each uplink is
 idle at least every other cycle.
 
@@ -212,9 +223,12 @@ Event builder
 -------------
 
 The window of crossing n opens at the strobe that starts crossing n+16, when every lane
-closes the slot of n, and ends four strobes later. Windows are counted in strobes, not in
-crossing numbers, so a preset of the bunch counter cannot keep a window open. Four
-windows are open at any time, and each has its own crossing number.
+closes the slot of n, and ends eight strobes later, when every lane reopens that slot for
+crossing n+32. A lane must read a slot out before it reopens, so a record can be late only
+when its lane could not send it in that time. Windows are counted in strobes, not in
+crossing numbers, so a preset of the bunch counter cannot keep a window open. Eight
+windows are open at any time, and each has its own crossing number. Release 1.2 and
+earlier end each window four strobes after it opens.
 
 Lateness is judged when a record is offered. When the first word of a lane record is
 presented (``slot_valid`` high), the builder compares its crossing number with the open
@@ -226,20 +240,17 @@ preset, is accepted, discarded and counted in the top's ``LATE0`` to ``LATE3`` f
 The record FIFO of a lane holds one record of the largest size, a header and
 ``8 * BANKS`` hits, which is ``1 + 4 * BANKS`` words (9 at ``BANKS`` = 2). A record is
 passed to the builder only once it is complete, so a partial record from a lane that
-enters core reset is discarded by rewinding the write pointer. At the lane rate a record
-is two words, so the same 9 words hold the records of the four open windows (8 words)
-with one to spare. A larger burst holds ``slot_ready`` low, which delays the record but
-does not make it late, since lateness is judged when a record is offered.
+enters core reset is discarded by rewinding the write pointer. A record that finds the FIFO
+full holds ``slot_ready`` low, which delays it but does not make it late, since lateness is
+judged when a record is offered.
 
-A burst in one bank can still make records late, because the lane offers a record only
-after the read-out of every bank has ended. Counted from the lane's strobe, the first word
-of a record is judged in cycle 8 + r, where r is the number of reads of its fullest bank
-plus the writes granted to that bank during them. The window allows 16 cycles, so a
-record is on time while r is at most 8. A bank reads one record at a time and the link
-sends records in crossing order, so the records that follow a late one are delayed as
-well. Above the lane rate (for example, five hits to one bank in two consecutive
-crossings) whole records can therefore be discarded and counted in ``LATE0`` to
-``LATE3``.
+The lane offers a record only after the read-out of every bank has ended. Counted from the
+lane's strobe, its first word is offered in cycle 8 + r at the earliest, where r is the
+number of reads of its fullest bank plus the writes granted to that bank during them. A
+bank reads one record at a time and the link sends records in crossing order, so a record
+also waits for the read-out and the words of the records before it. The window allows 32
+cycles for both. Far above the lane rate whole records can still be discarded and counted
+in ``LATE0`` to ``LATE3``.
 
 Two assembly engines serve the queues, one for even and one for odd crossings. Engine
 n mod 2 starts on crossing n when its window opens and takes the record of crossing n from
@@ -247,17 +258,21 @@ the head of each lane FIFO, lanes 0 to 3 in turn, as the records arrive. A "youn
 engine" flag keeps the lane order between the two engines: the engine on the later
 crossing waits until the other has left a lane. Each engine reads one FIFO word per
 cycle. The event is written speculatively. The first word, which holds the event header
-and the first hit, is reserved at the commit pointer and written last, when the window
-has ended and every on-time record has been taken, and the event is then committed. A
+and the first hit, is reserved at the commit pointer and written last, once the record of every
+lane has been taken or the window has ended, and the event is then committed. A
 word that finds the queue full drops the whole event, the remaining words of its records
 are read from the FIFOs and discarded, and the next event written to that queue has
 ``overload`` set. The event header's ``late`` bit is set for each lane that had no
 on-time record, and its ``flagged`` bit for each lane whose record had a flag set or that
 was in core reset at any time from the window's opening until the event was written.
 
-The builder keeps a table of eight windows. A window that opens while the table is full
-is counted as a dropped event and its records are discarded as late. This happens only
-far above the rated load.
+The builder keeps a table of sixteen windows, which are retired in order once their
+events are written. A window that opens while the table is full is counted as a dropped
+event and its records are discarded as late. A lane can send its largest record, 16 hits,
+in every 24th crossing without losing a window or a record. Over the four lanes, a
+crossing of up to 39 hits loses none however the hits fall over lanes and banks, and one of
+up to 55 loses none when they are spread evenly (run 033). Release 1.2 and earlier keep
+eight windows.
 
 Each event queue is one single-port SRAM. A write has priority over a read, and a read
 is made in every cycle without a write, so an overload fills the queue and drops whole
@@ -312,9 +327,10 @@ Rx soft reset of lane N
    The read side of the buffer first outputs idle words. The request then crosses into the
    rx domain and resets it, which clears the stored valid bits. The lane's core domain
    keeps running and sends a record for every crossing. When the rx domain is seen
-   running again the read side restarts. The aligner normally loses lock on the next
-   header and locks again after three, so the following records carry the ``unlocked``,
-   ``buffer`` and ``reset`` flags. The lane's registers stay accessible.
+   running again the read side restarts. The restart ends the aligner's lock, and the
+   aligner locks again at the first header that continues its numbering, or else after
+   three headers in sequence, so the following records carry the ``unlocked``, ``buffer``
+   and ``reset`` flags. The lane's registers stay accessible.
 
 Core soft reset of lane N
    The lane first blocks its slot link, its buffer read, its SRAM enables and its register
@@ -600,6 +616,42 @@ from the ECO's change report (``make eco1-frozen``). ``make signoff-eco1`` rebui
 1.1's layouts, runs the ECO at both levels, both sign-off runs and their release bars, and
 the project's own scripts on the ECO'd layouts.
 
+ECO 2
+-----
+
+Release 1.3 is release 1.2 with ECO 2, which repairs losses of records, events and hits at
+loads within the lane and block rates, and makes the hand-off constraints stand alone. It
+changes three things:
+
+#. The builder's window lasts eight strobes instead of four, and its table holds sixteen
+   windows instead of eight (see Event builder).
+#. A break in a lane's words ends the aligner's lock, and the write side marks the words
+   that it stores while ``rx_lock`` is low (see Partition, and *Maryport-BXA interface*,
+   section Lane words).
+#. Each mode and corner has its own hand-off constraints, with a register clock pin as the
+   reference of the budgets (see *Maryport-BXA integration notes*, section Hand-off files).
+
+The RTL, testbench and model changes are patches in ``eco/eco2/``, which make applies after
+ECO 1's to a copy under ``build/eco2/src``. The partition is changed by a functional ECO on
+release 1.2's routed partition, in the steps of ECO 1, with two differences. A new flop
+joins the clock tree and the scan chains of its own domain, which for the lock mark is the
+rx domain, and registers that synthesis renamed are paired by name. The top is laid out
+again from the patched RTL by the released stages, with the ECO'd partition's views. Its
+change adds about 1,800 cells and 223 flops to the event builder and its FIFOs, and a
+functional ECO on release 1.2's top could not route them at the mouth of the uplink
+corridor (run 033). The partition's pins, outline and LEF stay those of release 1.1. The
+top's strip would grow from 313.74 um to 336.42 um at the released 60% and take the die over
+its area ceiling, so the floorplan holds the die at the ceiling, which leaves a strip of
+328.86 um. Release 1.3's top is placed at a target density of 0.66, not 0.60
+(``flow/bxa_top/eco2_settings.tcl``).
+
+The sign-off configurations ``bxa_lane_eco2`` and ``bxa_top_eco2`` hold the limits of their
+level unchanged. The partition's compares its layout with release 1.2's, with the
+exceptions that ``signoff/bxa_lane_eco2.frozen.toml`` lists from the ECO's change report
+(``make eco2-frozen``). ``make signoff-eco2`` rebuilds release 1.1's layouts, ECO 1, ECO 2
+at both levels, both sign-off runs and their release bars, and the project's own scripts on
+release 1.3's layouts.
+
 Test plan
 ---------
 
@@ -705,6 +757,36 @@ Run                         What it covers
                             set, in mid-traffic, an access in the first cycle after it,
                             and ``TOT_MIN`` and ``LOW_TOT`` at 0 afterwards. On the top
                             it runs inside ``reset_core``
+``window_table``            release 1.3: one lane at a time sends a record of 4 + 4 to 8
+                            + 8 hits, one hit of each bank a word, every 24th crossing,
+                            beside header-only frames, then every lane six hits in one
+                            crossing and one in each of the next three, every 24th
+                            crossing. Every window must get its event, with no event
+                            dropped, no record late and every hit delivered. On the top
+                            it runs inside ``overload``
+``link_follow``             release 1.3: eight hits to one bank every eighth crossing,
+                            one hit a word, then 12 or 13 hits over both banks, with the
+                            records that follow on time. A read-out held back by later
+                            hits to its bank must give a record on time when offered
+                            about 30 cycles into its window and late at about 35. On the
+                            top it runs inside ``late_lane``
+``bank_burst``              release 1.3: six hits to one bank every twelfth crossing of
+                            each lane, one hit a word, so that each burst meets the
+                            read-out of the one before, with zero or one hit to the
+                            other bank in the other crossings. Nothing may be late or
+                            dropped. On the top it runs inside ``late_lane``
+``random_rate``             release 1.3: eight stretches of 1000 crossings, each with
+                            one lane at a mean of two random hits a crossing and the
+                            others at 1.5, at most one word a crossing with two hits for
+                            one bank. Nothing may be late, dropped or lost. On the top
+                            it runs inside ``overload``
+``lane_break``              release 1.3: lane 0 loses 3 to 12 words with ``rx_lock`` low
+                            eight times in mid-traffic, with unique hit fields and
+                            calibration that moves no hit, then takes an rx soft reset.
+                            Every record must carry exactly the hits of its own
+                            crossing, and ``LOCK_LOSSES``, ``UNLOCKED_HITS`` and the
+                            flags must follow each break. On the top it runs inside
+                            ``reset_rx``
 =========================== ============================================================
 
 Bounded proofs (``tests/formal``, ``make formal``) check the elastic buffer's crossings
