@@ -57,3 +57,11 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 031,2026-12-24,bxa_top,eco1,0.101,0.000,0.114,,0,8003681
 032,2026-12-24,bxa_lane,bench,,,,,,
 032,2026-12-24,bxa_top,bench,,,,,,
+033,2026-12-25,bxa_lane,eco2,0.046,0.000,0.108,,0,1563831
+033,2026-12-25,bxa_lane,signoff,0.059,0.000,0.104,,0,1563831
+033,2026-12-25,bxa_top,eco2,,,,2%,,8003681
+033,2026-12-25,bxa_top,final,-0.593,-123.655,0.117,,0,8083762
+033,2026-12-25,bxa_top,final,0.048,0.000,0.097,,0,8083762
+033,2026-12-25,bxa_top,final,-0.272,-19.505,0.095,,0,8057039
+033,2026-12-25,bxa_top,final,0.058,0.000,0.131,,0,8057039
+033,2026-12-25,bxa_top,slack,0.066,0.000,0.124,,,8057039
