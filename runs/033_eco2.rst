@@ -146,10 +146,16 @@ The check comes from ECO 1. It sweeps an rx soft reset over an underflow of lane
 one start cycle at which the hold cuts off the last word, the word before it is delivered
 and the underflow is counted. With the top's default seed that start exists (start 0). With
 the seed of the partition's configuration, the start that counts the underflow now also
-loses the word before. The restart is a break under ECO 2, and the aligner keeps a word
-that arrives with a break, so the loss was not expected. It is not yet diagnosed, and the
-check was neither weakened nor removed. The run stops the coverage and mutant checks of
-``bxa_lane_eco2``, and the three are listed in ``signoff/pending``. The top's full sign-off
+loses the word before. Release 1.2's top with release 1.3's partition passes with the
+same seed, and release 1.3's top fails with it, both with the window change alone and with
+the timing changes. No record is discarded as late and lane 3 counts 104 unlocked hits,
+so the words are most likely lost in the lane at the break that the restart makes, at a
+timing that the top's change brings about. Lowering the sweep's load, which is above the
+block's event rate, did not change the result. It is not yet diagnosed, and the check was
+neither weakened nor removed. The run stops the coverage and mutant checks of
+``bxa_lane_eco2``, and fails the same way in the gate simulation of both netlists with seeds 1
+and 2 and the all-ones start. These are listed in ``signoff/pending``. The run's figures were
+written to ``runs/signoff.csv`` (``--record``). The top's full sign-off
 run was not made, because it reads the partition's verdict, and ECO 2's checks are kept out
 of ``make ci`` until the run passes. The top's layout checks, early sign-off, floorplan check
 and equivalence passed.

@@ -71,6 +71,42 @@ bxa_lane_eco1,setup_slack_ns,0.084509
 bxa_lane_eco1,synth_cells,28767
 bxa_lane_eco1,timed_endpoints,28172
 bxa_lane_eco1,wire_length_um,2.19607e+06
+bxa_lane_eco2,bench_cycles,5520
+bxa_lane_eco2,bench_hits_lost,0
+bxa_lane_eco2,bench_hits_per_bank_cycle,0.25
+bxa_lane_eco2,bench_skew_lane0_lost,0
+bxa_lane_eco2,bench_skew_lane0_moves,1
+bxa_lane_eco2,bench_skew_lane0_repeated,0
+bxa_lane_eco2,bench_skew_lane0_words_in,1467
+bxa_lane_eco2,bench_skew_lane0_words_out,1467
+bxa_lane_eco2,bench_skew_lane1_lost,0
+bxa_lane_eco2,bench_skew_lane1_moves,1
+bxa_lane_eco2,bench_skew_lane1_repeated,0
+bxa_lane_eco2,bench_skew_lane1_words_in,1458
+bxa_lane_eco2,bench_skew_lane1_words_out,1458
+bxa_lane_eco2,bench_skew_lane2_lost,0
+bxa_lane_eco2,bench_skew_lane2_moves,1
+bxa_lane_eco2,bench_skew_lane2_repeated,0
+bxa_lane_eco2,bench_skew_lane2_words_in,1482
+bxa_lane_eco2,bench_skew_lane2_words_out,1482
+bxa_lane_eco2,bench_skew_lane3_lost,0
+bxa_lane_eco2,bench_skew_lane3_moves,1
+bxa_lane_eco2,bench_skew_lane3_repeated,0
+bxa_lane_eco2,bench_skew_lane3_words_in,1470
+bxa_lane_eco2,bench_skew_lane3_words_out,1470
+bxa_lane_eco2,cell_area_um2,630333
+bxa_lane_eco2,core_area_um2,1.52229e+06
+bxa_lane_eco2,die_area_um2,1.56383e+06
+bxa_lane_eco2,excepted_endpoints,4456
+bxa_lane_eco2,exceptions,20
+bxa_lane_eco2,hold_slack_ns,0.104445
+bxa_lane_eco2,max_delays_ns,5
+bxa_lane_eco2,period_ns,6.237
+bxa_lane_eco2,power_mw,48.2962
+bxa_lane_eco2,setup_slack_ns,0.058949
+bxa_lane_eco2,synth_cells,28902
+bxa_lane_eco2,timed_endpoints,28196
+bxa_lane_eco2,wire_length_um,2.21081e+06
 bxa_top,bench_cycles,5408
 bxa_top,bench_hits_lost,0
 bxa_top,bench_hits_per_bank_cycle,0.25
