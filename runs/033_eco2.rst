@@ -146,13 +146,16 @@ The check comes from ECO 1. It sweeps an rx soft reset over an underflow of lane
 one start cycle at which the hold cuts off the last word, the word before it is delivered
 and the underflow is counted. With the top's default seed that start exists (start 0). With
 the seed of the partition's configuration, the start that counts the underflow now also
-loses the word before. Release 1.2's top with release 1.3's partition passes with the
-same seed, and release 1.3's top fails with it, both with the window change alone and with
-the timing changes. No record is discarded as late and lane 3 counts 104 unlocked hits,
-so the words are most likely lost in the lane at the break that the restart makes, at a
-timing that the top's change brings about. Lowering the sweep's load, which is above the
-block's event rate, did not change the result. It is not yet diagnosed, and the check was
-neither weakened nor removed. The run stops the coverage and mutant checks of
+loses the word before. Release 1.2's top passes with release 1.2's or release 1.3's
+partition, and release 1.3's top fails with either, at its window change alone as well as
+with the timing changes, so the aligner's break is not the cause. With release 1.3's top
+lane 3 wrote 4,144 hits and all 4,144 were delivered by the end of the run, against 2,532
+with release 1.2's top, which discarded 403 of its records as late. The run's load is
+above the block's event rate, and with nothing shed the event queues build a backlog, so
+the check, which looks for the words 36 crossings after each trial, most likely looks
+before they have left. Waiting longer in each trial let the backlog overflow the queues,
+and a lower rate for lane 3 stopped the sweep on a frame without hits, so neither was
+kept. It is not diagnosed further, and the check was neither weakened nor removed. The run stops the coverage and mutant checks of
 ``bxa_lane_eco2``, and fails the same way in the gate simulation of both netlists with seeds 1
 and 2 and the all-ones start. These are listed in ``signoff/pending``. The run's figures were
 written to ``runs/signoff.csv`` (``--record``). The top's full sign-off
