@@ -155,7 +155,15 @@ above the block's event rate, and with nothing shed the event queues build a bac
 the check, which looks for the words 36 crossings after each trial, most likely looks
 before they have left. Waiting longer in each trial let the backlog overflow the queues,
 and a lower rate for lane 3 stopped the sweep on a frame without hits, so neither was
-kept. It is not diagnosed further, and the check was neither weakened nor removed. The run stops the coverage and mutant checks of
+kept. The check itself was kept as it is.
+
+The sweep's frame search was then made safe for frames without hits (it read a null frame
+otherwise), and lane 3 sends at 0.5 instead of 1.5 during the sweep, which keeps the block
+under its event rate (about 5.6 hits a crossing against 7.6). The run then passes with seeds
+0 to 3 and with the top's default, all 21 runs pass with seed 0 and the partition's 12 with
+seed 1, and a copy of the RTL that does not count an underflow found at a stop still fails
+the check with seeds 0 and 1. Sign-off's coverage, mutant and gate-simulation checks of
+``bxa_lane_eco2`` were not run again after this change. The run stops the coverage and mutant checks of
 ``bxa_lane_eco2``, and fails the same way in the gate simulation of both netlists with seeds 1
 and 2 and the all-ones start. These are listed in ``signoff/pending``. The run's figures were
 written to ``runs/signoff.csv`` (``--record``). The top's full sign-off
@@ -176,8 +184,9 @@ same final DEF, by checksum).
 Open
 ----
 
-* Diagnose the ``underflow`` failure above, then run ``make signoff-eco2`` from a clean
-  checkout and put ECO 2's checks into ``make ci``.
+* Run ``make signoff-eco2`` from a clean checkout with the repaired ``underflow`` sweep,
+  take its rows out of ``signoff/pending`` where they pass, and put ECO 2's checks into
+  ``make ci``.
 * The lane rate holds for random hits only with at most one word a crossing that carries
   two hits for one bank: without that cap one of 28 random runs lost one hit in
   ``QUEUE_FULL``. A deeper write queue would remove the limit and costs partition area.
