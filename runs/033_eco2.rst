@@ -162,8 +162,10 @@ otherwise), and lane 3 sends at 0.5 instead of 1.5 during the sweep, which keeps
 under its event rate (about 5.6 hits a crossing against 7.6). The run then passes with seeds
 0 to 3 and with the top's default, all 21 runs pass with seed 0 and the partition's 12 with
 seed 1, and a copy of the RTL that does not count an underflow found at a stop still fails
-the check with seeds 0 and 1. Sign-off's coverage, mutant and gate-simulation checks of
-``bxa_lane_eco2`` were not run again after this change. The run stops the coverage and mutant checks of
+the check with seeds 0 and 1. Sign-off's bench check of ``bxa_lane_eco2``
+(``--only lock,design,bench``) then passed all 17 runs, and failed only on the pending row
+that no longer had a failure under it, which was removed. Its coverage, mutant and
+gate-simulation checks were not run again after this change. The run stops the coverage and mutant checks of
 ``bxa_lane_eco2``, and fails the same way in the gate simulation of both netlists with seeds 1
 and 2 and the all-ones start. These are listed in ``signoff/pending``. The run's figures were
 written to ``runs/signoff.csv`` (``--record``). The top's full sign-off
