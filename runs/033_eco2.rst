@@ -163,7 +163,7 @@ under its event rate (about 5.6 hits a crossing against 7.6). The run then passe
 0 to 3 and with the top's default, all 21 runs pass with seed 0 and the partition's 12 with
 seed 1, and a copy of the RTL that does not count an underflow found at a stop still fails
 the check with seeds 0 and 1. Sign-off's bench check of ``bxa_lane_eco2``
-(``--only lock,design,bench``) then passed all 17 runs, and failed only on the pending row
+(``--only lock,design,bench``) then passed all 17 items, and failed only on the pending row
 that no longer had a failure under it, which was removed. Its coverage, mutant and
 gate-simulation checks were not run again after this change. The run stops the coverage and mutant checks of
 ``bxa_lane_eco2``, and fails the same way in the gate simulation of both netlists with seeds 1
