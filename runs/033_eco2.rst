@@ -178,9 +178,10 @@ A CI dry run of commit 699be81, with ECO 2 in ``make ci``, found the same failur
 was stopped by hand before it ended, and its ``ci-eco1-function-bxa_top`` mutant check
 stopped on a missing file of the sign-off command's own mutant step, after an earlier dry
 run in the same folder had been stopped; that check passed in the dry runs before and
-after. The release 1.1 and ECO 1 parts
-of CI passed in a dry run of commit c5ddff5 in 50 minutes, against the requirements' aim of
-30 minutes. Release 1.1's top layout is unchanged by the floorplan's new ceiling rule (the
+after. With ECO 2 out of ``make ci``, dry runs of
+commit c5ddff5 and commit 85e8fd9 from a clean clone passed in 50 and 53 minutes, against
+the requirements' aim of 30 minutes. The later commits change records, documents, the open
+items of ``bxa_lane_eco2`` and ECO 2's testbench patch, none of which ``make ci`` reads. Release 1.1's top layout is unchanged by the floorplan's new ceiling rule (the
 same final DEF, by checksum).
 
 Open
