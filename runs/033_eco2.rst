@@ -181,7 +181,7 @@ run in the same folder had been stopped; that check passed in the dry runs befor
 after. With ECO 2 out of ``make ci``, dry runs of
 commit c5ddff5 and commit 85e8fd9 from a clean clone passed in 50 and 53 minutes, against
 the requirements' aim of 30 minutes. The later commits change records, documents, the open
-items of ``bxa_lane_eco2`` and ECO 2's testbench patch, none of which ``make ci`` reads. Release 1.1's top layout is unchanged by the floorplan's new ceiling rule (the
+items of ``bxa_lane_eco2`` and ECO 2's testbench patch, and none of them changes what ``make ci`` runs. Release 1.1's top layout is unchanged by the floorplan's new ceiling rule (the
 same final DEF, by checksum).
 
 Open
