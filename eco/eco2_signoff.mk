@@ -59,8 +59,9 @@ signoff-eco2:
 
 # Continuous integration of ECO 2: function checks of both levels on the twice-patched copy, the
 # partition's ECO and the top's new layout through routing with equivalence and the layout
-# checks, the frozen comparison of the partition, and the top's early sign-off and floorplan check.
-# It is not yet part of make ci, because the partition's run underflow fails there (run 033).
+# checks, the frozen comparison of the partition, and the top's early sign-off and floorplan check
+ci: ci-eco2
+
 ci-eco2: ci-eco2-function ci-eco2-bxa_lane ci-eco2-bxa_top
 
 ci-eco2-function: ci-eco2-function-bxa_lane ci-eco2-function-bxa_top
