@@ -291,7 +291,8 @@ constraints.
      - High
      - The table holds sixteen windows. The largest crossings that lose no window are
        stated in *Maryport-BXA specification*, section Event builder.
-     - bench run ``window_table`` (fails on release 1.2, passes)
+     - bench runs ``window_table`` (fails on release 1.2, passes) and ``window_limit``
+       (the stated limits, fails with a table of 13)
    * - E2-2
      - One lane sends eight hits in one bank every eighth crossing. The record is on time
        in cycle 16, its five words hold the slot link until cycle 20, and the next record,

@@ -271,8 +271,11 @@ events are written. A window that opens while the table is full is counted as a 
 event and its records are discarded as late. A lane can send its largest record, 16 hits,
 in every 24th crossing without losing a window or a record. Over the four lanes, a
 crossing of up to 39 hits loses none however the hits fall over lanes and banks, and one of
-up to 55 loses none when they are spread evenly (run 033). Release 1.2 and earlier keep
-eight windows.
+up to 53 loses none when they are spread evenly (run 034). These loads keep at most 14
+windows in the table, and a table of 13 loses windows at 53 hits. Beyond them the first
+loss is a late record of lane 3, which the engines read last. While its record FIFO holds
+one full record, the records behind it wait in the lane, and the second of them can be
+offered after its window. Release 1.2 and earlier keep eight windows.
 
 Each event queue is one single-port SRAM. A write has priority over a read, and a read
 is made in every cycle without a write, so an overload fills the queue and drops whole
@@ -764,6 +767,14 @@ Run                         What it covers
                             crossing. Every window must get its event, with no event
                             dropped, no record late and every hit delivered. On the top
                             it runs inside ``overload``
+``window_limit``            release 1.3: a 16-hit record from one lane every 24th
+                            crossing, lanes in turn, then crossings of 39 hits split
+                            16 + 16 + 7 (the 7 in either bank), 16 + 8 + 8 + 7 (one
+                            bank in three lanes),
+                            15 + 8 + 8 + 8, 13 + 13 + 13 and 10 + 10 + 10 + 9, and of 53
+                            hits as 14 + 13 + 13 + 13, each every 24th crossing with the
+                            lanes rotated. Every window must get its event in full. On
+                            the top it runs inside ``overload``
 ``link_follow``             release 1.3: eight hits to one bank every eighth crossing,
                             one hit a word, then 12 or 13 hits over both banks, with the
                             records that follow on time. A read-out held back by later
