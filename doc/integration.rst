@@ -414,9 +414,15 @@ The design works within these stated limits:
   buffer to follow drift.
 * Calibration entries are not reset and must be written after power-up.
 
-The sign-off command passes both levels in the release run (run 030) and under its release
-bars, and the project's own scripts pass. These counts of the specification are still
-missed, and each is listed in the project's open items:
+The sign-off command passes both levels of release 1.1 in its release run (run 030) and
+release 1.3's partition in run 034, each also under its release bars. Release 1.3's top
+fails the sign-off command's slew limit at two repair buffer inputs at the slow corner
+(2.700 ns against 2.507 ns) and is not signed off (run 034). The project's own scripts
+pass on both releases, except flat hold in shift at the fast corner on release 1.3 (-0.219
+ns, from ``cfg_addr`` to its pin registers at the top), because the top's new layout clocks
+those registers about 0.56 ns after the register at the mean ``scan_clk`` arrival that the
+ports' budgets refer to. These counts of the specification are still missed, and each is
+listed in the project's open items:
 
 =================================== ========================================================
 Item                                State

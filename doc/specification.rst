@@ -724,7 +724,11 @@ Run                         What it covers
 ``cores_in_reset``          every lane's core domain held in reset, checking that events
                             still leave with every lane late and flagged
 ``late_lane``               one lane later than eight crossings, so that hits reach the
-                            banks at the close, counted in ``LATE``
+                            banks at the close, counted in ``LATE``. In release 1.3 it
+                            also sends three words of two hits for one bank in a row to
+                            every lane and bank, and crossings of 2+4, 1+8, 0+1, 4+0 and
+                            4+2 hits in the two banks of one lane, with every hit
+                            delivered and nothing late or dropped
 ``overload``                more hits than the aggregate rate, then five hits per lane
                             and crossing, checking that whole events are dropped,
                             counted and flagged
@@ -796,8 +800,16 @@ Run                         What it covers
                             calibration that moves no hit, then takes an rx soft reset.
                             Every record must carry exactly the hits of its own
                             crossing, and ``LOCK_LOSSES``, ``UNLOCKED_HITS`` and the
-                            flags must follow each break. On the top it runs inside
-                            ``reset_rx``
+                            flags must follow each break. Then lane 0 takes a header
+                            out of sequence while locked, which ``LOCK_LOSSES`` must count
+                            once before the lane locks again. On the top it runs inside
+                            ``reset_rx``, which in release 1.3 also requires the buffer
+                            depth in ``STATE`` to stand still while a lane's rx domain
+                            is held in reset, in every lane, and gives lane 1 sixteen
+                            core soft resets, each released a crossing later, with the
+                            lane late in every window whose slot closed in reset and on
+                            time in every window that opens from four crossings after
+                            each release
 =========================== ============================================================
 
 Bounded proofs (``tests/formal``, ``make formal``) check the elastic buffer's crossings

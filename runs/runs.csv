@@ -65,3 +65,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 033,2026-12-25,bxa_top,final,-0.272,-19.505,0.095,,0,8057039
 033,2026-12-25,bxa_top,final,0.058,0.000,0.131,,0,8057039
 033,2026-12-25,bxa_top,slack,0.066,0.000,0.124,,,8057039
+034,2026-12-25,bxa_lane,slack,0.059,0.000,0.104,,,1563831
+034,2026-12-25,bxa_top,slack,0.066,0.000,0.124,,,8057039
