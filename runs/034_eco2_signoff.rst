@@ -124,8 +124,8 @@ Top
 ---
 
 The top's full sign-off run of ``bxa_top_eco2`` (``--record``) started at commit 452fe64
-with the final testbench, after the partition's run had passed. When the records were
-committed it had reported these checks and was running the mutant check:
+with the final testbench, after the partition's run had passed. It ended with one failed
+check:
 
 .. code-block:: text
 
@@ -158,12 +158,20 @@ committed it had reported these checks and was running the mutant check:
    PASS  exceptions   3 of 3 items passed
    PASS  sdc          27 of 27 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
            fail slew/func/slow_1p08V_125C: 2 pins over; worst rebuffer1470/A 2.7 ns (at most 2.507), rebuffer1469/A 2.556 ns (at most 2.507)
            fail slew/shift/slow_1p08V_125C: 2 pins over; worst rebuffer1470/A 2.7 ns (at most 2.507), rebuffer1469/A 2.556 ns (at most 2.507)
+   SIGNOFF FAIL bxa_top_eco2 (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
 
 Setup slack is +0.066 ns and hold slack +0.124 ns over both modes and three corners, as in
-run 033's layout checks. The two slew misses sit at the inputs of two repair buffers that
-the flow's final stage inserted, and the flow's own extraction did not show them. Run 033
+run 033's layout checks. Power is 262.09 mW, and the mutant check caught 29 of 30 of the
+draw (mutant 10 survives) and 18 of 20 of the control draw. The two slew misses sit at the
+inputs of two buffers that timing repair inserted, and the flow's own reports did not show
+them. Run 033
 ran only the layout checks on the top (macros, grid, routing, constraints and slack), which
 do not judge slew. The top is therefore not signed off. A repair is an ECO of the top's
 routed layout that strengthens the two nets' drivers or splits them, followed by the top's
