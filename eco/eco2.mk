@@ -87,19 +87,27 @@ $(eval $(call eco2_layout,bxa_lane))
 # partition's views. An ECO on release 1.2's top placed 1,800 new cells between the event
 # SRAMs and the partitions and could not route the corridor's mouth (run 033).
 define eco2_top_stage
-$(B)/bxa_top_eco2/$(1).sum: $(B)/bxa_top_eco2/$(input_$(1)) $(eco2_lane_view_files) FORCE
-	@tclsh flow/common/stamp.tcl $$@ $(B)/bxa_top_eco2/$(input_$(1)) $(call script,bxa_top,$(1)) \
+$(B)/bxa_top_eco2/$(1).sum: $(B)/bxa_top_eco2/$(eco2_input_$(1)) $(eco2_lane_view_files) FORCE
+	@tclsh flow/common/stamp.tcl $$@ $(B)/bxa_top_eco2/$(eco2_input_$(1)) $(or $(eco2_script_$(1)),$(call script,bxa_top,$(1))) \
 	  $(subst $(B)/bxa_top/,$(B)/bxa_top_eco2/,$(call extra_$(1),bxa_top)) flow/bxa_top/setup.tcl \
 	  flow/common/open.tcl flow/common/cells.tcl $(wildcard constraints/bxa_top.*.sdc) tools/tools.mk \
 	  flow/bxa_top/eco2_settings.tcl $(eco2_lane_view_files)
 
 $(B)/bxa_top_eco2/$(1)/$(or $(output_$(1)),$(1).def): $(B)/bxa_top_eco2/$(1).sum
 	@mkdir -p $$(@D)
-	LEVEL=bxa_top STAGE=$(1) STAGE_INPUT=$(B)/bxa_top_eco2/$(input_$(1)) STAGE_DIR=$$(@D) \
+	LEVEL=bxa_top STAGE=$(1) STAGE_INPUT=$(B)/bxa_top_eco2/$(eco2_input_$(1)) STAGE_DIR=$$(@D) \
 	  PARTITION_VIEWS=$(eco2_lane_views) LEVEL_SETTINGS=flow/bxa_top/eco2_settings.tcl \
-	  $$(PNR) $(call script,bxa_top,$(1)) 2>&1 | tee $$(@D)/$(1).log
+	  $$(PNR) $(or $(eco2_script_$(1)),$(call script,bxa_top,$(1))) 2>&1 | tee $$(@D)/$(1).log
 endef
-$(foreach stage,$(PNR_STAGES),$(eval $(call eco2_top_stage,$(stage))))
+$(foreach stage,$(PNR_STAGES),$(eval eco2_input_$(stage) := $(input_$(stage))))
+
+# The top's finishing edits on the routed layout, between the timing repair and the fill: local
+# tie cells in place of the buffered tie nets, and input hold in shift against the block's
+# reference (flow/bxa_top/eco2_finish.tcl)
+eco2_input_finish := eco/eco.def
+eco2_input_final := finish/finish.def
+eco2_script_finish := flow/bxa_top/eco2_finish.tcl
+$(foreach stage,$(PNR_STAGES) finish,$(eval $(call eco2_top_stage,$(stage))))
 
 $(B)/bxa_top_eco2/final/final.v $(B)/bxa_top_eco2/final/final.spef: $(B)/bxa_top_eco2/final/final.def
 	@test -f $@
