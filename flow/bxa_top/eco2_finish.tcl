@@ -6,12 +6,22 @@
 #    the slew at the two buffers it drives over the slow corner's limit (run 034). Each buffer of
 #    such a tree becomes a tie cell of the root's kind, in the buffer's place, that drives the
 #    buffer's own loads. Nets that then drive only buffers of the tree go.
-# 2. Input hold in shift against the block's reference. The port budgets are referenced to the
-#    register clock pin at the mean scan_clk arrival. The top alone finds it at 1.783 ns at the
-#    fast corner, in a top register, while the whole block, whose registers are mostly in the
-#    partitions, finds it at 1.424 ns, so flat timing missed hold by up to 0.219 ns from the
-#    configuration and scan inputs to the top's registers (run 034). The repair here takes the
-#    top's control and scan inputs with a minimum delay lowered by the difference and a margin.
+# 2. Shift clock balance on the extracted routes. The global routing stage chains delay cells
+#    ahead of the top's test clock mux, one for each 0.58 ns by which the partitions' registers
+#    see scan_clk after the top's, on global-route estimates. There it found 2.076 ns and put
+#    four cells. On the extracted routes the top's registers then saw scan_clk 0.600 ns after
+#    the partitions' at the slow corner, and about as much at the fast corner, where flat timing
+#    missed hold in shift from the partitions' link words to the record FIFOs' sample registers
+#    (run 034). The same measure is taken here on the extraction, and the last cells of each
+#    chain go while that brings the two sides closer.
+# 3. Input hold in shift against the block's reference. The port budgets are referenced to the
+#    register clock pin at the mean scan_clk arrival. The top alone finds it in a top register,
+#    while the whole block, whose registers are mostly in the partitions, finds it in a
+#    partition. With the chain of four, flat timing put them 0.36 ns apart at the fast corner
+#    (1.424 against 1.783 ns) and missed hold by up to 0.219 ns from the configuration and scan
+#    inputs to the top's registers (run 034). The repair here takes the top's control and scan
+#    inputs with a minimum delay lowered by 0.40 ns, which covers that distance before the
+#    balance above shortens it.
 #    The hold buffers lengthen the functional paths from the control inputs, and sign-off read
 #    one of them 0.105 ns worse than this session did: its reference register is another, and
 #    a weak buffer's slow slew at the pin register gave a longer setup time. The functional
@@ -177,7 +187,77 @@ foreach net [lsort -unique $rewired_nets] {
 puts "finish: $removed_buffers tie buffers removed, $new_ties tie cells placed,\
   $removed_nets nets and $removed_diodes diodes removed"
 
-# 2. Input hold in shift against the block's reference, then setup and slew in the functional
+# 2. Shift clock balance on the extracted routes
+proc partition_shift_insertion {lib_file} {
+  set channel [open $lib_file r]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("scan_clk")} $text]
+  set tree [string first max_clock_tree_path $text $start]
+  if {$start < 0 || $tree < 0 || ![regexp -start $tree {values\("([0-9.]+)} $text -> insertion]} {
+    error "finish: no clock tree path of scan_clk in $lib_file"
+  }
+  return $insertion
+}
+set partition_insertion [partition_shift_insertion $partition_views/${partition_master}_shift_slow.lib]
+# The partitions' registers against the top's, at the slow corner, in shift
+proc shift_gap {} {
+  global block partition_master partition_insertion
+  read_mode shift
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set total [expr {$total + [get_property [get_pins [$inst getName]/scan_clk] arrival_max_rise] \
+      + $partition_insertion}]
+    incr count
+  }
+  set partition_arrival [expr {$total / $count}]
+  set top_arrival [mean_clock_arrival_of scan_clk]
+  puts [format "finish: in shift the partitions' registers see scan_clk at %.3f ns, the top's at %.3f ns" \
+    $partition_arrival $top_arrival]
+  expr {$partition_arrival - $top_arrival}
+}
+read_corner_parasitics $stage_dir/routed.spef
+set gap [shift_gap]
+set chains {}
+foreach inst [$block getInsts] {
+  if {[regexp {^shift_balance_(\d+)_(\d+)$} [$inst getName] -> mux index]} {
+    dict lappend chains $mux [list $index $inst]
+  }
+}
+if {![dict size $chains]} {
+  error "finish: no shift balance cells"
+}
+set drop [expr {$gap < 0.0 ? round(-$gap / $shift_balance_step) : 0}]
+set balance_nets {}
+dict for {mux cells} $chains {
+  set cells [lsort -integer -index 0 -decreasing $cells]
+  if {$drop > [llength $cells]} {
+    error "finish: chain $mux has [llength $cells] cells, fewer than the $drop to drop"
+  }
+  # Drop the cells nearest the mux: each one's loads move to its input net
+  foreach cell [lrange $cells 0 [expr {$drop - 1}]] {
+    set inst [lindex $cell 1]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    puts "finish: shift balance cell [$inst getName] removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend balance_nets $input
+  }
+}
+foreach net [lsort -unique $balance_nets] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts [format "finish: shift gap %.3f ns at the slow corner, %d cells a chain removed" $gap $drop]
+
+# 3. Input hold in shift against the block's reference, then setup and slew in the functional
 # mode. The edit's own new wires are estimated, so the routes are extracted again and, while
 # setup or slew misses on the extraction, repaired once more in an incremental session.
 proc read_shift_early {} {
@@ -206,7 +286,6 @@ proc route_changes {} {
   }
   check_placement -verbose
 }
-read_corner_parasitics $stage_dir/routed.spef
 read_shift_early
 repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down
 read_func_late
@@ -244,7 +323,8 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal] && [tree_buffer [$iterm getInst]]} { incr trees }
   }
 }
-set lines [concat [summary] [list "tie cells driving a buffer: $trees"]]
+set lines [concat [summary] [list "tie cells driving a buffer: $trees"] \
+  [list [format "shift gap, partitions less top, at the slow corner: %.3f ns" [shift_gap]]]]
 read_shift_early
 lappend lines [format "shift fast, inputs %.2f ns early: hold wns %.3f ns" $early_reference \
   [sta::worst_slack -corner fast -min]]
