@@ -53,8 +53,24 @@ signoff-eco2:
 	$(MAKE) -j 2 signoff-bxa_top_eco2 release-bxa_top_eco2
 	$(MAKE) own-checks-eco2
 	$(MAKE) own-negative-eco2
+	$(MAKE) -j 2 antenna-strict-eco2 antenna-strict-negative-eco2
+
+# The kit's antenna deck, made stricter, on the top's GDS, which holds the partitions' too.
+# Its negative case is the top's GDS before the routed repair placed its antenna diodes.
+antenna-strict-eco2: eco2-bxa_top
+	bash flow/targets/antenna_strict.sh $(B)/bxa_top_eco2/final/final.gds bxa_top $(ECO2_OUT)/antenna clean
+
+$(ECO2_OUT)/antenna_negative/unrepaired.gds: $(B)/bxa_top_eco2/detail_route/detail_route.def \
+  flow/common/gds.py $(B)/bxa_lane_eco2/final/final.gds $(eco2_lane_views)/bxa_lane.lef
+	@mkdir -p $(@D)
+	GDS_DEF=$< GDS_OUT=$@ GDS_DESIGN=bxa_top GDS_LEF="$(eco2_lane_views)/bxa_lane.lef" \
+	  GDS_IN="$(B)/bxa_lane_eco2/final/final.gds" klayout -zz -r flow/common/gds.py 2>&1 | tee $(@D)/gds.log
+
+antenna-strict-negative-eco2: $(ECO2_OUT)/antenna_negative/unrepaired.gds
+	bash flow/targets/antenna_strict.sh $< bxa_top $(ECO2_OUT)/antenna_negative violations
 
 .PHONY: own-checks-eco2 own-negative-eco2 signoff-bxa_lane_eco2 signoff-bxa_top_eco2
+.PHONY: antenna-strict-eco2 antenna-strict-negative-eco2
 .PHONY: release-bxa_lane_eco2 release-bxa_top_eco2 signoff-eco2
 
 # Continuous integration of ECO 2: function checks of both levels on the twice-patched copy, the
