@@ -393,6 +393,11 @@ adds no register and no port. For the chip it changes the following:
   Lane words).
 * The top's outline is 15.12 um taller (3,528.96 by 2,283.12 um), because its strip holds
   the event builder's larger table. The partition's outline, pins and LEF are release 1.1's.
+* In shift, three delay cells ahead of the top's test clock mux balance the top's registers
+  with the partitions'. The top's sign-off reports a mean ``scan_clk`` arrival at the
+  registers of 3.667 ns at the slow corner and 1.623 ns at the fast one, and flat timing
+  reads the arrivals at all 28,687 registers from 3.251 to 4.061 ns at the slow corner
+  (run 035).
 * The hand-off constraints come per mode and corner and carry their clock references (see
   Hand-off files). ``make handoff-eco2`` writes release 1.3's views into
   ``build/eco2/handoff``.
@@ -414,15 +419,12 @@ The design works within these stated limits:
   buffer to follow drift.
 * Calibration entries are not reset and must be written after power-up.
 
-The sign-off command passes both levels of release 1.1 in its release run (run 030) and
-release 1.3's partition in run 034, each also under its release bars. Release 1.3's top
-fails the sign-off command's slew limit at two repair buffer inputs at the slow corner
-(2.700 ns against 2.507 ns) and is not signed off (run 034). The project's own scripts
-pass on both releases, except flat hold in shift at the fast corner on release 1.3 (-0.219
-ns, from ``cfg_addr`` to its pin registers at the top), because the top's new layout clocks
-those registers about 0.56 ns after the register at the mean ``scan_clk`` arrival that the
-ports' budgets refer to. These counts of the specification are still missed, and each is
-listed in the project's open items:
+The sign-off command passes both levels of release 1.1 in its release run (run 030), release
+1.3's partition in run 034 and release 1.3's top in run 035, each also under its release
+bars. The project's own scripts pass on both releases, flat timing included, and the kit's
+antenna deck made stricter finds no violation in release 1.3's top GDS (run 035). These
+counts of the specification are still missed, and each is listed in the project's open
+items:
 
 =================================== ========================================================
 Item                                State
@@ -442,8 +444,8 @@ filler cells only. The block's supply therefore has only the cells' own capacita
 grid's, which the static IR figures above do not depend on.
 
 What was not checked: metal density, the drop along the TopMetal2 straps from the chip's
-ring, and timing in a capture mode. The kit's stricter antenna deck was run by hand on the
-top's GDS of run 029 and reported nothing, but it reported nothing on an earlier GDS with a known
-antenna fault either, so it is not counted (run 028). The bounded proofs of the elastic
-buffer show that an unread word can be overwritten when the rx clock runs far faster than
-``clk_core`` for many cycles, which real clocks do not (run 013).
+ring, and timing in a capture mode. The kit's antenna deck made stricter is a check on
+release 1.3's top GDS, which holds the partitions' too, and it finds 1,838 violations in that
+layout before its antenna repair (run 035). It is not a check of releases 1.1 and 1.2. The
+bounded proofs of the elastic buffer show that an unread word can be overwritten when the rx
+clock runs far faster than ``clk_core`` for many cycles, which real clocks do not (run 013).

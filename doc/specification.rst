@@ -646,7 +646,12 @@ corridor (run 033). The partition's pins, outline and LEF stay those of release 
 top's strip would grow from 313.74 um to 336.42 um at the released 60% and take the die over
 its area ceiling, so the floorplan holds the die at the ceiling, which leaves a strip of
 328.86 um. Release 1.3's top is placed at a target density of 0.66, not 0.60
-(``flow/bxa_top/eco2_settings.tcl``).
+(``flow/bxa_top/eco2_settings.tcl``). A finishing stage then edits the routed top before the
+fill (``flow/bxa_top/eco2_finish.tcl``). It puts a local tie cell in place of each buffer of
+the tie nets, which repair had buffered across the die, removes the delay cells ahead of the
+top's test clock mux that leave the top's registers later than the partitions' in shift on
+the extracted routes, and repairs the hold of the control and scan inputs in shift against
+the block's reference, which lies in a partition (run 035).
 
 The sign-off configurations ``bxa_lane_eco2`` and ``bxa_top_eco2`` hold the limits of their
 level unchanged. The partition's compares its layout with release 1.2's, with the

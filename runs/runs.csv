@@ -67,3 +67,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 033,2026-12-25,bxa_top,slack,0.066,0.000,0.124,,,8057039
 034,2026-12-25,bxa_lane,slack,0.059,0.000,0.104,,,1563831
 034,2026-12-25,bxa_top,slack,0.066,0.000,0.124,,,8057039
+035,2026-12-25,bxa_top,finish,0.060,0.000,0.127,,0,8057039
+035,2026-12-25,bxa_top,slack,0.074,0.000,0.119,,,8057039

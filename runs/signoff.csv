@@ -142,16 +142,16 @@ bxa_top_eco1,wire_length_um,3.42688e+06
 bxa_top_eco2,bench_cycles,5520
 bxa_top_eco2,bench_hits_lost,0
 bxa_top_eco2,bench_hits_per_bank_cycle,0.25
-bxa_top_eco2,cell_area_um2,643571
+bxa_top_eco2,cell_area_um2,642622
 bxa_top_eco2,core_area_um2,7.96884e+06
 bxa_top_eco2,die_area_um2,8.05704e+06
 bxa_top_eco2,excepted_endpoints,24
 bxa_top_eco2,exceptions,8
-bxa_top_eco2,hold_slack_ns,0.123727
+bxa_top_eco2,hold_slack_ns,0.119265
 bxa_top_eco2,max_delays_ns,5
 bxa_top_eco2,period_ns,6.237
-bxa_top_eco2,power_mw,262.091
-bxa_top_eco2,setup_slack_ns,0.065666
+bxa_top_eco2,power_mw,262.093
+bxa_top_eco2,setup_slack_ns,0.073873
 bxa_top_eco2,synth_cells,27205
 bxa_top_eco2,timed_endpoints,24075
-bxa_top_eco2,wire_length_um,3.91234e+06
+bxa_top_eco2,wire_length_um,3.87387e+06

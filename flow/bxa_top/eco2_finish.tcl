@@ -2,17 +2,17 @@
 #
 # 1. Local tie cells. Synthesis gives each constant one tie cell, and the repairs buffered the
 #    tie-high net of the RESET_B pins of the registers without a reset into trees that cross the
-#    die: one net of 3.7 mm ran from the strip to the north edge, and sign-off's extraction put
-#    the slew at the two buffers it drives over the slow corner's limit (run 034). Each buffer of
-#    such a tree becomes a tie cell of the root's kind, in the buffer's place, that drives the
-#    buffer's own loads. Nets that then drive only buffers of the tree go.
+#    die. One net of 3.7 mm ran from the uplink corridor into the strip, and sign-off's
+#    extraction put the slew at the two buffers it drives over the slow corner's limit (run
+#    034). Each buffer of such a tree becomes a tie cell of the root's kind, in the buffer's
+#    place, that drives the buffer's own loads. Nets that then drive only buffers of the tree go.
 # 2. Shift clock balance on the extracted routes. The global routing stage chains delay cells
 #    ahead of the top's test clock mux, one for each 0.58 ns by which the partitions' registers
 #    see scan_clk after the top's, on global-route estimates. There it found 2.076 ns and put
-#    four cells. On the extracted routes the top's registers then saw scan_clk 0.600 ns after
+#    four cells. On the extracted routes the top's registers then saw scan_clk 0.588 ns after
 #    the partitions' at the slow corner, and about as much at the fast corner, where flat timing
 #    missed hold in shift from the partitions' link words to the record FIFOs' sample registers
-#    (run 034). The same measure is taken here on the extraction, and the last cells of each
+#    (run 035). The same measure is taken here on the extraction, and the last cells of each
 #    chain go while that brings the two sides closer.
 # 3. Input hold in shift against the block's reference. The port budgets are referenced to the
 #    register clock pin at the mean scan_clk arrival. The top alone finds it in a top register,
