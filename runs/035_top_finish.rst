@@ -127,8 +127,12 @@ Open
 ----
 
 * The lane rate holds for random hits only with at most one word a crossing that carries
-  two hits for one bank (run 033). A deeper write queue needs an RTL change and both
-  layouts again.
+  two hits for one bank (run 033). A probe on the simulator lifted that cap in the bench's
+  random generator and ran ``random_rate`` with 16 stretches over 40 seeds. With the write
+  queue of four, 12 seeds lost a hit in ``QUEUE_FULL``. With a queue of six, built from a
+  copy of the RTL, none did. In one seed (16) lane 1's records around event 3388 were late
+  at both depths, and with the cap that seed passes. A deeper queue alone therefore does not
+  make the rate hold, and either change needs an RTL change and both layouts again.
 * Mutant 10 of the top's draw survives, argued unreachable and not proved.
 * Metal fill and density, timing in a capture mode and decap placed before detailed routing
   were not run, as in earlier releases.
