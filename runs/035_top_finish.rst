@@ -121,7 +121,8 @@ A CI dry run of commit da74dd3 from a clean clone with an empty ``HOME`` passed 
 status 0) in 83.4 minutes, beside both sign-off runs, against the aim of 30 minutes. It
 rebuilt the top's finished layout with the same DEF, by checksum, and its ECO 2 draws caught
 29 of 30 mutants at the top and 30 of 30 at the partition. The antenna check is not part of
-``make ci``. The later commits add the antenna check and change records and documents.
+``make ci``. A second dry run, of commit e40693e with the antenna check and this record,
+passed in 86.2 minutes with the same DEF. The later commits change records only.
 
 Open
 ----
