@@ -20,8 +20,8 @@ random values onto each register, port and SRAM output of the patched netlist an
 routed release netlist, with each bus drawn as a whole so that address decodes occur, and
 checks the few functions that are almost always 0 or 1 exactly, or copies them where that
 cannot be shown. Sign-off's equivalence check then proves the ECO'd netlist against the
-patched netlist, and eqcheck against the patched RTL, so a missed register would fail
-there.
+patched netlist, and the equivalence checker against the patched RTL, so a missed register
+would fail there.
 
 .. code-block:: text
 
