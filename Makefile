@@ -188,3 +188,4 @@ include eco/eco1.mk
 include eco/eco1_signoff.mk
 include eco/eco2.mk
 include eco/eco2_signoff.mk
+include eco/eco3.mk

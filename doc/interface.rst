@@ -377,8 +377,9 @@ SRAM write                                  ``cfg_core_in_reset`` is already hig
                                             in force when it is read from its bank, so the
                                             hits of one slot can be judged under the old
                                             and the new value.
-Bank write and slot read-out in one cycle   The write wins while the bank's write queue
-                                            holds two or more hits, else the read-out.
+Bank write and slot read-out in one cycle   The read-out wins while the bank's write
+                                            queue holds fewer than three hits, else the
+                                            write.
 Two hits for one bank in one cycle          Both enter the write queue, the low half first.
 Hit for a full write queue                  The hit is dropped and counted in QUEUE_FULL.
                                             A queue that writes a hit to its bank in the

@@ -46,7 +46,7 @@ Walk correction (two)           one per half word, each with a 256x64 calibratio
 Bank router                     selects bank ``(chip * 256 + pixel) mod BANKS``, up to   1
                                 two hits per cycle, and selects out hits whose TOT is
                                 below ``TOT_MIN`` (the cut, release 1.2)
-Write queue (one per bank)      4 entries, two writes and one read per cycle             1
+Write queue (one per bank)      6 entries, two writes and one read per cycle             1
 Slot bank (``BANKS``)           one 256x48 SRAM of 32 slots by 8 hits, slot counts in    1
                                 flops, grant arbiter
 Adjudicator (one per bank)      clock-gated 8-entry buffer, pairwise pixel compare,      after close
@@ -68,9 +68,10 @@ that the slot holds when the SRAM write is granted, so a hit that waited in the 
 queue across the close is refused and counted as late rather than written into a closed
 slot. A hit more than 24 crossings late is also counted as late and is never written into
 the slot's next crossing. Each cycle a bank SRAM does one write
-from its queue or one read for the read-out of a closed slot. The write wins while the
-queue holds two or more hits, and the grant is computed from registered queue state only,
-so the loop closes in one cycle. The read-out of a closed slot must end before the slot
+from its queue or one read for the read-out of a closed slot. The read-out goes first
+while fewer than three hits wait, and the write wins from three hits on or when no read is
+pending. The grant is computed from registered queue state only, so the loop closes in one
+cycle. The read-out of a closed slot must end before the slot
 reopens eight crossings later, and a slot that reopens with unread hits drops and counts
 them.
 
@@ -111,11 +112,10 @@ A lane sustains ``BANKS``/4 hits per cycle, which is half a hit per cycle at ``B
 Each hit costs a bank SRAM one write and one read, so at a quarter hit per bank per cycle
 a bank is busy half of its cycles, and the write queues absorb peaks of two hits in one
 cycle. The lane rate holds for random hits at that mean, with up to eight hits in a bank
-in one crossing and at most one word in a crossing that carries two hits for one bank,
-since the builder's window covers the read-out and the link waits that such bursts cause
-(runs ``bank_burst`` and ``random_rate``). Several words with two hits for one bank in
-close succession can overflow that bank's write queue of four hits: without that limit,
-one of 28 random runs lost one hit in ``QUEUE_FULL``.
+in one crossing, in any order over the words of the crossing. A word may carry two hits
+for one bank, and a bank's write queue of six takes a crossing of eight such hits in four
+words during a read-out. Because the read-out goes ahead of the queue, a burst of writes
+does not hold a record past its window (runs ``bank_burst`` and ``random_rate``).
 
 The block as a whole sustains about 1.75 hits per cycle. Every word of an event costs a
 write and a read of a single-port SRAM, so the two event queues together pass one word

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Frozen exceptions of an ECO 2 configuration, from the ECO's change report."""
+"""Frozen exceptions of an ECO 2 or ECO 3 configuration, from the ECO's change report."""
 
 import argparse
 import os
@@ -9,10 +9,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco1_frozen import KINDS, removed_cells  # noqa: E402
 
-PREFIX = "eco2_"
-LEAF_PATTERN = PREFIX + "clock_leaf_*"
-REGISTER_REASON = "registers that ECO 2's patch adds, new sinks of the clock tree"
-LEAF_REASON = "leaf buffers that ECO 2 adds for its new registers"
 
 
 def plain(name):
@@ -49,36 +45,44 @@ def main():
     parser.add_argument("level", choices=["bxa_lane", "bxa_top"])
     parser.add_argument("report")
     parser.add_argument("output")
+    parser.add_argument("--eco", choices=["2", "3"], default="2")
     arguments = parser.parse_args()
+
+    # Names and reasons of this ECO
+    eco = arguments.eco
+    prefix = f"eco{eco}_"
+    leaf_pattern = prefix + "clock_leaf_*"
+    register_reason = f"registers that ECO {eco}'s patch adds, new sinks of the clock tree"
+    leaf_reason = f"leaf buffers that ECO {eco} adds for its new registers"
 
     # Every added cell but a new register carries the prefix
     added = added_cells(arguments.report)
-    registers = sorted(name for name in added if not name.startswith(PREFIX))
-    leaves = [name for name in added if name.startswith(LEAF_PATTERN[:-1])]
+    registers = sorted(name for name in added if not name.startswith(prefix))
+    leaves = [name for name in added if name.startswith(leaf_pattern[:-1])]
     removed = [(plain(name), kind) for name, kind in removed_cells(arguments.report)]
 
     reasons = []
     if leaves:
-        reasons.append(f"{LEAF_PATTERN}: {LEAF_REASON}")
+        reasons.append(f"{leaf_pattern}: {leaf_reason}")
     if registers:
-        reasons.append(f"{len(registers)} named cells: {REGISTER_REASON}")
+        reasons.append(f"{len(registers)} named cells: {register_reason}")
     for kind, reason in KINDS.items():
         count = sum(1 for _, cell_kind in removed if cell_kind == kind)
         if count:
             reasons.append(f"{count} named start cells: {reason}")
 
     lines = [
-        f"# Frozen exceptions of {arguments.level}_eco2, written by eco/eco2_frozen.py from",
-        "# the ECO's change report. Rewrite it with make eco2-frozen after the ECO changes.",
+        f"# Frozen exceptions of {arguments.level}_eco{eco}, written by eco/eco2_frozen.py from",
+        f"# the ECO's change report. Rewrite it with make eco{eco}-frozen after the ECO changes.",
         "[frozen]",
     ]
     if reasons:
         lines.append('reason = """' + "; ".join(reasons) + '"""')
     lines.append("except = [")
     if leaves:
-        lines.append(f'  "{LEAF_PATTERN}",')
+        lines.append(f'  "{leaf_pattern}",')
     if registers:
-        lines.append(f"  # {REGISTER_REASON}")
+        lines.append(f"  # {register_reason}")
         lines.extend(f'  "{name}",' for name in registers)
     for kind in KINDS:
         names = [name for name, cell_kind in removed if cell_kind == kind]

@@ -1,0 +1,106 @@
+# ECO 3 on release 1.3
+
+ECO3 := $(B)/eco3
+ECO3_SRC := $(ECO3)/src
+ECO3_PATCHES ?= $(sort $(wildcard eco/eco3/*.patch))
+ECO3_CASES := $(ECO2_CASES) $(sort $(wildcard tests/cases/eco3/model_*.json))
+
+# Copy of the frozen RTL, testbench, model and design files with the patches of ECO 1, ECO 2
+# and ECO 3 applied in turn. The design files name the copy's sources.
+$(ECO3)/src.sum: FORCE
+	@tclsh flow/common/stamp.tcl $@ $(ECO1_BASE_FILES) $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) \
+	  $(ECO3_CASES) eco/eco3.mk
+
+$(ECO3_SRC)/design.json: $(ECO3)/src.sum
+	rm -rf $(ECO3_SRC) && mkdir -p $(ECO3_SRC)/designs
+	cp -r rtl tb model design.json $(ECO3_SRC)/
+	cp designs/bxa_lane.json $(ECO3_SRC)/designs/
+	mkdir -p $(ECO3_SRC)/tests/cases && cp $(ECO3_CASES) $(ECO3_SRC)/tests/cases/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES); do \
+	  echo "eco3: applying $$patch"; \
+	  patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	sed -i -e 's,"\(rtl\|tb\|model\)/,"$(ECO3_SRC)/\1/,g' -e 's,"tb","$(ECO3_SRC)/tb",g' \
+	   $(ECO3_SRC)/design.json $(ECO3_SRC)/designs/bxa_lane.json
+	sed -i -e 's,^\(rtl\|tb\)/,$(ECO3_SRC)/\1/,' -e 's,^+incdir+tb$$,+incdir+$(ECO3_SRC)/tb,' $(ECO3_SRC)/tb/bench.f
+
+eco3-src: $(ECO3_SRC)/design.json
+.PHONY: eco3-src
+
+# Synthesis of the patched partition, by the released script
+$(B)/bxa_lane_eco3/synth.sum: $(ECO3_SRC)/design.json FORCE
+	@tclsh flow/common/stamp.tcl $@ $$(tclsh flow/common/design_files.tcl $(ECO3_SRC)/designs/bxa_lane.json) \
+	  constraints/bxa_lane.func.sdc tools/synth.tcl tools/tools.mk flow/common/cells.tcl
+
+$(B)/bxa_lane_eco3/synth/netlist.v: $(B)/bxa_lane_eco3/synth.sum
+	@mkdir -p $(@D)
+	$(SYNTH) bxa_lane $(@D) $(THREADS) $$(tclsh flow/common/design_files.tcl $(ECO3_SRC)/designs/bxa_lane.json) \
+	  2>&1 | tee $(@D)/synth.log
+
+synth-bxa_lane_eco3: $(B)/bxa_lane_eco3/synth/netlist.v
+.PHONY: synth-bxa_lane_eco3
+
+# Partition ECO on its release 1.3 routed layout, by ECO 2's scripts. New cells and nets take
+# the prefix eco3_.
+eco3_lane_views := $(B)/bxa_lane_eco3/abstract
+eco3_lane_view_files := $(eco3_lane_views)/bxa_lane.lef \
+  $(foreach corner,slow typ fast,$(eco3_lane_views)/bxa_lane_$(corner).lib) \
+  $(foreach corner,slow fast,$(eco3_lane_views)/bxa_lane_shift_$(corner).lib)
+
+$(B)/bxa_lane_eco3/patch.sum: $(B)/bxa_lane_eco3/synth/netlist.v $(B)/bxa_lane_eco2/final/final.v FORCE
+	@tclsh flow/common/stamp.tcl $@ $(B)/bxa_lane_eco3/synth/netlist.v $(B)/bxa_lane_eco2/final/final.v \
+	  flow/common/eco2_patch.py flow/common/cells.tcl eco/eco3.mk
+
+$(B)/bxa_lane_eco3/eco3/edit.tcl: $(B)/bxa_lane_eco3/patch.sum
+	@mkdir -p $(@D)
+	python3 flow/common/eco2_patch.py --liberty $(ECO1_LIBERTY) --prefix eco3_ \
+	  --patched $(B)/bxa_lane_eco3/synth/netlist.v --layout $(B)/bxa_lane_eco2/final/final.v \
+	  --twins "$(ECO1_TWINS)" --ignore-ports 'scan_out*' --edit $@ --report $(@D)/cones.rpt 2>&1 | tee $(@D)/patch.log
+
+$(B)/bxa_lane_eco3/eco3.sum: $(B)/bxa_lane_eco3/eco3/edit.tcl $(B)/bxa_lane_eco2/final/final.def FORCE
+	@tclsh flow/common/stamp.tcl $@ $(B)/bxa_lane_eco3/eco3/edit.tcl $(B)/bxa_lane_eco2/final/final.def \
+	  flow/bxa_lane/eco3.tcl flow/common/eco2.tcl flow/bxa_lane/setup.tcl flow/common/open.tcl \
+	  flow/common/cells.tcl $(wildcard constraints/bxa_lane.*.sdc) tools/tools.mk
+
+$(B)/bxa_lane_eco3/final/final.def $(B)/bxa_lane_eco3/final/final.v $(B)/bxa_lane_eco3/final/final.spef &: $(B)/bxa_lane_eco3/eco3.sum
+	@mkdir -p $(B)/bxa_lane_eco3/final $(B)/bxa_lane_eco3/eco3
+	LEVEL=bxa_lane STAGE=eco3 STAGE_INPUT=$(B)/bxa_lane_eco2/final/final.def STAGE_DIR=$(B)/bxa_lane_eco3/final \
+	  ECO_EDIT=$(B)/bxa_lane_eco3/eco3/edit.tcl ECO_REPORT_DIR=$(B)/bxa_lane_eco3/eco3 ECO_LANE_VIEWS=$(eco3_lane_views) \
+	  $(PNR) flow/bxa_lane/eco3.tcl 2>&1 | tee $(B)/bxa_lane_eco3/eco3/eco3.log
+
+eco3-layout-bxa_lane: $(B)/bxa_lane_eco3/final/final.def
+.PHONY: eco3-layout-bxa_lane
+
+# Partition views, by the released view script, one corner and mode a session
+$(eco3_lane_views)/views.sum: $(B)/bxa_lane_eco3/final/final.def FORCE
+	@tclsh flow/common/stamp.tcl $@ $(B)/bxa_lane_eco3/final/final.def flow/bxa_lane/abstract.tcl \
+	  flow/bxa_lane/setup.tcl flow/common/cells.tcl $(wildcard constraints/bxa_lane.*.sdc) tools/tools.mk
+
+$(eco3_lane_views)/bxa_lane.lef $(eco3_lane_views)/bxa_lane_slow.lib &: $(eco3_lane_views)/views.sum
+	@mkdir -p $(@D)
+	CORNER=slow VIEW_INPUT=$(B)/bxa_lane_eco3/final/final.def VIEW_DIR=$(@D) \
+	  $(PNR) flow/bxa_lane/abstract.tcl 2>&1 | tee $(@D)/abstract_slow.log
+
+$(eco3_lane_views)/bxa_lane_typ.lib $(eco3_lane_views)/bxa_lane_fast.lib: $(eco3_lane_views)/bxa_lane_%.lib: $(eco3_lane_views)/views.sum
+	@mkdir -p $(@D)
+	CORNER=$* VIEW_INPUT=$(B)/bxa_lane_eco3/final/final.def VIEW_DIR=$(@D) \
+	  $(PNR) flow/bxa_lane/abstract.tcl 2>&1 | tee $(@D)/abstract_$*.log
+
+$(eco3_lane_views)/bxa_lane_shift_slow.lib $(eco3_lane_views)/bxa_lane_shift_fast.lib: $(eco3_lane_views)/bxa_lane_shift_%.lib: $(eco3_lane_views)/views.sum
+	@mkdir -p $(@D)
+	MODE=shift CORNER=$* VIEW_INPUT=$(B)/bxa_lane_eco3/final/final.def VIEW_DIR=$(@D) \
+	  $(PNR) flow/bxa_lane/abstract.tcl 2>&1 | tee $(@D)/abstract_shift_$*.log
+
+# The partition's pins and outline must stay those of release 1.1
+$(eco3_lane_views)/lef.check: $(eco3_lane_views)/bxa_lane.lef $(B)/bxa_lane/abstract/bxa_lane.lef
+	cmp $^ && touch $@
+
+abstract-bxa_lane_eco3: $(eco3_lane_view_files) $(eco3_lane_views)/lef.check
+.PHONY: abstract-bxa_lane_eco3
+
+$(B)/bxa_lane_eco3/final/final.gds: $(B)/bxa_lane_eco3/final/final.def flow/common/gds.py
+	GDS_DEF=$< GDS_OUT=$@ GDS_DESIGN=bxa_lane GDS_LEF="" GDS_IN="" \
+	  klayout -zz -r flow/common/gds.py 2>&1 | tee $(@D)/gds.log
+
+eco3-bxa_lane: $(B)/bxa_lane_eco3/final/final.gds abstract-bxa_lane_eco3
+.PHONY: eco3-bxa_lane
