@@ -104,3 +104,9 @@ $(B)/bxa_lane_eco3/final/final.gds: $(B)/bxa_lane_eco3/final/final.def flow/comm
 
 eco3-bxa_lane: $(B)/bxa_lane_eco3/final/final.gds abstract-bxa_lane_eco3
 .PHONY: eco3-bxa_lane
+
+# Frozen exceptions of the partition, from its ECO 3 change report
+eco3-frozen: eco3-bxa_lane
+	python3 eco/eco2_frozen.py bxa_lane $(B)/bxa_lane_eco3/eco3/changes.rpt signoff/bxa_lane_eco3.frozen.toml --eco 3
+
+.PHONY: eco3-frozen
