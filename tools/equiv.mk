@@ -65,3 +65,19 @@ equiv-$(1)_eco2: $$(EQUIV_NETLIST_$(1)_eco2) $(B)/eco2/src/design.json
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_eco2_rules,$(level))))
+
+# ECO 3 netlists against the RTL with ECO 3's patch, with each level's own settings
+EQUIV_NETLIST_bxa_lane_eco3 ?= $(B)/bxa_lane_eco3/final/final.v
+EQUIV_NETLIST_bxa_top_eco3 ?= $(B)/bxa_top_eco3/final/final.v
+
+define equiv_eco3_rules
+equiv-$(1)_eco3: $$(EQUIV_NETLIST_$(1)_eco3) $(B)/eco3/src/design.json
+	EQUIV_CLOCKS="$(equiv_clocks_$(1))" EQUIV_GOLDEN_X=$(equiv_golden_x_$(1)) \
+	  EQUIV_BOXES="$(equiv_boxes_$(1))" \
+	  bash tools/equiv/eqcheck.sh $(1) $$< $(EQUIV_DIR)/$(1)_eco3 $(EQUIV_THREADS) \
+	  $$$$(tclsh flow/common/design_files.tcl $(B)/eco3/src/$(equiv_design_$(1)))
+
+.PHONY: equiv-$(1)_eco3
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_eco3_rules,$(level))))
