@@ -189,3 +189,4 @@ include eco/eco1_signoff.mk
 include eco/eco2.mk
 include eco/eco2_signoff.mk
 include eco/eco3.mk
+include eco/eco3_signoff.mk

@@ -110,3 +110,26 @@ eco3-frozen: eco3-bxa_lane
 	python3 eco/eco2_frozen.py bxa_lane $(B)/bxa_lane_eco3/eco3/changes.rpt signoff/bxa_lane_eco3.frozen.toml --eco 3
 
 .PHONY: eco3-frozen
+
+# The top keeps release 1.3's finished layout, because its own RTL is unchanged and the
+# partition keeps its pins, outline and LEF. Only the top's GDS takes the new partition's.
+$(B)/bxa_top_eco3/synth/netlist.v: $(B)/bxa_top_eco2/synth/netlist.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(B)/bxa_top_eco3/final/final.def: $(B)/bxa_top_eco2/final/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(B)/bxa_top_eco3/final/final.v $(B)/bxa_top_eco3/final/final.spef: $(B)/bxa_top_eco3/final/final.%: $(B)/bxa_top_eco2/final/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(B)/bxa_top_eco3/final/final.gds: $(B)/bxa_top_eco3/final/final.def flow/common/gds.py \
+  $(B)/bxa_lane_eco3/final/final.gds $(eco3_lane_views)/bxa_lane.lef
+	GDS_DEF=$< GDS_OUT=$@ GDS_DESIGN=bxa_top GDS_LEF="$(eco3_lane_views)/bxa_lane.lef" \
+	  GDS_IN="$(B)/bxa_lane_eco3/final/final.gds" klayout -zz -r flow/common/gds.py 2>&1 | tee $(@D)/gds.log
+
+eco3-bxa_top: $(B)/bxa_top_eco3/synth/netlist.v $(B)/bxa_top_eco3/final/final.v \
+  $(B)/bxa_top_eco3/final/final.spef $(B)/bxa_top_eco3/final/final.gds
+.PHONY: eco3-bxa_top
