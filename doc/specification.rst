@@ -112,10 +112,13 @@ A lane sustains ``BANKS``/4 hits per cycle, which is half a hit per cycle at ``B
 Each hit costs a bank SRAM one write and one read, so at a quarter hit per bank per cycle
 a bank is busy half of its cycles, and the write queues absorb peaks of two hits in one
 cycle. The lane rate holds for random hits at that mean, with up to eight hits in a bank
-in one crossing, in any order over the words of the crossing. A word may carry two hits
-for one bank, and a bank's write queue of six takes a crossing of eight such hits in four
-words during a read-out. Because the read-out goes ahead of the queue, a burst of writes
-does not hold a record past its window (runs ``bank_burst`` and ``random_rate``).
+in one crossing (runs ``bank_burst`` and ``random_rate``). A word may carry two hits for one
+bank. A bank's write queue of six takes eight such hits, four words of one crossing, during
+a read-out, but a second crossing of such words for the same bank straight after it
+overflows the queue, so the rate holds for random arrivals and not for every order of
+words. In 120 random runs of 16,000 crossings each, with the lanes at the lane rate in turn,
+a queue filled in 11 runs and no hit was lost (run 036). Because the read-out goes ahead of
+the queue, a burst of writes does not hold a record past its window.
 
 The block as a whole sustains about 1.75 hits per cycle. Every word of an event costs a
 write and a read of a single-port SRAM, so the two event queues together pass one word
@@ -660,6 +663,27 @@ exceptions that ``signoff/bxa_lane_eco2.frozen.toml`` lists from the ECO's chang
 at both levels, both sign-off runs and their release bars, and the project's own scripts on
 release 1.3's layouts.
 
+ECO 3
+-----
+
+Release 1.4 is release 1.3 with ECO 3, which makes the lane rate hold for random hits at its
+mean with up to eight hits in a bank in one crossing (see Throughput). It changes the slot
+bank alone. Each bank's write queue holds six hits instead of four, and a slot read-out goes
+ahead of the queue while fewer than three hits wait, where release 1.3 wrote first from two.
+The RTL and testbench changes are patches in ``eco/eco3/``, which make applies after ECO 2's
+to a copy under ``build/eco3/src``. The partition is changed by a functional ECO on release
+1.3's routed partition, by ECO 2's steps. The top's RTL is unchanged and the partition keeps
+its pins, outline and LEF, so the top keeps release 1.3's finished layout, and only its GDS
+takes the new partition's. The queue's two more entries and the wider grant cost the
+partition about 1.9 points of routed utilization, which its fixed outline cannot give back.
+
+The sign-off configurations ``bxa_lane_eco3`` and ``bxa_top_eco3`` hold the limits of their
+level unchanged. Each compares its layout with release 1.3's, the partition's with the
+exceptions that ``signoff/bxa_lane_eco3.frozen.toml`` lists (``make eco3-frozen``) and the
+top's with none. ``make signoff-eco3`` rebuilds release 1.1's layouts, ECO 1, ECO 2 and
+ECO 3 at both levels, both sign-off runs and their release bars, and the project's own
+scripts on release 1.4's layouts.
+
 Test plan
 ---------
 
@@ -680,6 +704,10 @@ Run                         What it covers
                             at ``BANKS`` = 2. It prints ``FIGURE hits_per_bank_cycle``
                             (at least 0.25) and ``FIGURE hits_lost`` (0) and gives the
                             activity for power.
+                            In release 1.4 it then runs four stretches of 1000
+                            crossings, each lane in turn at a mean of two random hits a
+                            crossing with banks and halves at random, with nothing late,
+                            dropped or lost
 ``drift``                   lanes skewed by up to eight crossings and each ``rx_clk``
                             drifting a full period, with no word lost or repeated, the
                             moves counted and the latency (15 + d) printed at both ends.
@@ -729,11 +757,15 @@ Run                         What it covers
 ``cores_in_reset``          every lane's core domain held in reset, checking that events
                             still leave with every lane late and flagged
 ``late_lane``               one lane later than eight crossings, so that hits reach the
-                            banks at the close, counted in ``LATE``. In release 1.3 it
-                            also sends three words of two hits for one bank in a row to
-                            every lane and bank, and crossings of 2+4, 1+8, 0+1, 4+0 and
-                            4+2 hits in the two banks of one lane, with every hit
-                            delivered and nothing late or dropped
+                            banks at the close, counted in ``LATE``. It also sends
+                            crossings of 2+4, 1+8, 0+1, 4+0 and 4+2 hits in the two
+                            banks of one lane. In release 1.4 it fills each bank's write
+                            queue of six with a frame of four words of two hits for that
+                            bank and then one of two, one lane and bank at a time, and
+                            sends eight hits to one bank as four such words every
+                            twelfth crossing, so that each burst meets the read-out of
+                            the one before. Every hit must be delivered, with nothing
+                            late or dropped
 ``overload``                more hits than the aggregate rate, then five hits per lane
                             and crossing, checking that whole events are dropped,
                             counted and flagged
@@ -746,6 +778,10 @@ Run                         What it covers
                             ``SLOT_FULL`` counting each, and reopens a slot by a preset
                             while its record is read out, requiring the unread hits in
                             ``REUSED`` and none in the next record of that slot
+                            In release 1.4 it sends each lane and bank a frame of four
+                            words with two hits for that bank and then one of three, and
+                            ``QUEUE_FULL`` must count one hit, the high half of the
+                            third word
 ``underflow``               an ``rx_clk`` stopped for a few cycles, checking that the read
                             side holds and repeats no word, then another ``rx_clk`` 5%
                             fast with no idle words, checking that ``OVERFLOWS`` and
@@ -795,11 +831,15 @@ Run                         What it covers
                             read-out of the one before, with zero or one hit to the
                             other bank in the other crossings. Nothing may be late or
                             dropped. On the top it runs inside ``late_lane``
+                            In release 1.4 it also sends eight hits as four words of two
+                            for the bank
 ``random_rate``             release 1.3: eight stretches of 1000 crossings, each with
                             one lane at a mean of two random hits a crossing and the
-                            others at 1.5, at most one word a crossing with two hits for
-                            one bank. Nothing may be late, dropped or lost. On the top
-                            it runs inside ``overload``
+                            others at 1.5. Nothing may be late, dropped or lost. In
+                            release 1.4 a word carries two hits for one bank as often as
+                            chance gives, where release 1.3 allowed one such word a
+                            crossing, and the stretches draw from a seed of their own.
+                            On the top it runs inside ``overload`` and ``workload``
 ``lane_break``              release 1.3: lane 0 loses 3 to 12 words with ``rx_lock`` low
                             eight times in mid-traffic, with unique hit fields and
                             calibration that moves no hit, then takes an rx soft reset.
