@@ -712,9 +712,11 @@ set new_register_names {}
 foreach entry $new_registers { dict set new_register_names [[lindex $entry 0] getName] 1 }
 
 # Repair on what changed: every start cell is held as it is, so that repair buffers the
-# changed nets and sizes only the new cells
+# changed nets and sizes only the new cells. Repair still shifts start cells by a site or two
+# to fit its own cells, so a level can lock them through it (eco_repair_locked).
+if {![info exists eco_repair_locked]} { set eco_repair_locked 0 }
 proc repair_changes {} {
-  global block eco_hold_margin eco_setup_margin start_cells
+  global block eco_hold_margin eco_setup_margin start_cells eco_repair_locked
   set held {}
   foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -722,6 +724,7 @@ proc repair_changes {} {
       lappend held $inst
     }
   }
+  if {$eco_repair_locked} { lock_cells LOCKED }
   read_mode func
   repair_design
   read_mode shift
@@ -730,8 +733,110 @@ proc repair_changes {} {
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_last_gasp
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
   repair_design
+  if {$eco_repair_locked} { lock_cells PLACED }
   foreach inst $held { $inst setDoNotTouch 0 }
   name_new_objects
+}
+
+# Upsize start cells on the late paths where the larger cell fits the free sites at its own
+# origin, so that none of them moves. A swap stays only where its path gains, the worst slack
+# does not drop, fast hold keeps its margin and no slew, load or fanout check is added. It runs
+# on the extracted wires of the round before, because repair's estimates read the late paths
+# up to 0.3 ns better than these.
+proc larger_master {master} {
+  global db dont_use_cells
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> family size]} { return "" }
+  set best ""
+  foreach candidate [concat {*}[lmap lib [$db getLibs] { $lib getMasters }]] {
+    if {![regexp {^(.*)_(\d+)$} [$candidate getName] -> other other_size]} continue
+    if {$other ne $family || $other_size <= $size} continue
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern [$candidate getName]]} { set barred 1 }
+    }
+    if {$barred} continue
+    if {$best eq "" || $other_size < $best_size} {
+      set best $candidate
+      set best_size $other_size
+    }
+  }
+  return $best
+}
+proc row_spans {} {
+  set row_height [[[$::db findMaster sg13g2_inv_1] getSite] getHeight]
+  set boxes [lmap inst [$::block getInsts] { list [$inst getBBox] [$inst getName] }]
+  foreach blockage [$::block getBlockages] { lappend boxes [list [$blockage getBBox] blockage] }
+  set spans {}
+  foreach entry $boxes {
+    lassign $entry box name
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      dict lappend spans $y [list [$box xMin] [$box xMax] $name]
+    }
+  }
+  return $spans
+}
+proc fits_in_place {spans inst master} {
+  set box [$inst getBBox]
+  set x_max [expr {[$box xMin] + [$master getWidth]}]
+  if {$x_max > [[$::block getCoreArea] xMax]} { return 0 }
+  foreach span [dict get $spans [$box yMin]] {
+    lassign $span low high name
+    if {$name ne [$inst getName] && $low < $x_max && $high > [$box xMin]} { return 0 }
+  }
+  return 1
+}
+proc upsize_in_place {slack_target} {
+  global block start_cells resized eco_hold_margin
+  set excluded [dict merge [clock_cells] [port_path_cells]]
+  read_mode func
+  set count 0
+  set spans [row_spans]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set tried {}
+    set pass_count 0
+    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $slack_target -sort_by_slack]
+    puts [format "eco2: upsizing pass %d, %d ends under %.3f ns, worst %.3f ns" $pass [llength $ends] \
+      $slack_target [sta::worst_slack -corner slow -max]]
+    foreach end $ends {
+      set end_pin [get_full_name [$end pin]]
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [dict exists $tried $name]} continue
+        dict set tried $name 1
+        if {![dict exists $start_cells $name] || [dict exists $::gone_names $name] || [dict exists $excluded $name]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst findITerm GATE] ne "NULL"} continue
+        if {[dict exists $resized $name] && ![dict exists $::upsized $name]} continue
+        set larger [larger_master $master]
+        if {$larger eq "" || ![fits_in_place $spans $inst $larger]} continue
+        set before [list [get_property [get_pins [list $end_pin]] slack_max] [sta::worst_slack -corner slow -max] \
+          [sta::worst_slack -corner fast -min] [sta::max_slew_violation_count] \
+          [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+        replace_cell [get_cells [list $name]] [get_lib_cells */[$larger getName]]
+        set after [list [get_property [get_pins [list $end_pin]] slack_max] [sta::worst_slack -corner slow -max] \
+          [sta::worst_slack -corner fast -min] [sta::max_slew_violation_count] \
+          [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+        lassign $before slack worst hold slews loads fanouts
+        lassign $after new_slack new_worst new_hold new_slews new_loads new_fanouts
+        if {$new_slack > $slack + 0.002 && $new_worst >= $worst && $new_hold >= min($hold, $eco_hold_margin) \
+            && $new_slews <= $slews && $new_loads <= $loads && $new_fanouts <= $fanouts} {
+          set original [expr {[dict exists $resized $name] ? [lindex [dict get $resized $name] 0] : [$master getName]}]
+          dict set resized $name [list $original [$larger getName]]
+          dict set ::upsized $name 1
+          set spans [row_spans]
+          incr pass_count
+        } else {
+          replace_cell [get_cells [list $name]] [get_lib_cells */[$master getName]]
+        }
+      }
+    }
+    incr count $pass_count
+    if {$pass_count == 0} break
+  }
+  puts [format "eco2: %d start cells upsized in place, setup wns %.3f ns" $count [sta::worst_slack -corner slow -max]]
 }
 
 # Find the cells between a port and its first or last register. Recovery leaves them, because
@@ -1014,21 +1119,29 @@ foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
 set resized {}
 set removed_buffers {}
 set rounds 0
+set upsized {}
+# Rounds at most, and upsizing from the second on where a level sets its slack target
+if {![info exists eco_rounds]} { set eco_rounds 3 }
+# A level whose ECO adds far more area than recovery could find turns it off
+if {![info exists eco_recover_area]} { set eco_recover_area 1 }
 while 1 {
   incr rounds
   set snapshot [pin_snapshot]
   global_route -start_incremental
+  if {$rounds > 1 && [info exists eco_upsize_slack]} { upsize_in_place $eco_upsize_slack }
   repair_changes
   set added [expr {[lindex [area_figures] 1] - [lindex $start_area 1]}]
-  if {$added > -$eco_area_margin} {
+  if {$eco_recover_area && $added > -$eco_area_margin} {
     set added [expr {$added - [recover_area [expr {$added + $eco_area_margin}] $eco_recovery_slack]}]
   }
-  if {$added > -$eco_area_margin} {
+  if {$eco_recover_area && $added > -$eco_area_margin} {
     recover_buffers [expr {$added + $eco_area_margin}] $eco_removal_slack [expr {round($eco_removal_reach * $dbu)}] \
       $eco_removal_hold_slack
   }
   lock_cells LOCKED
-  foreach name [dict keys $resized] { [$block findInst $name] setPlacementStatus PLACED }
+  if {!$eco_repair_locked} {
+    foreach name [dict keys $resized] { [$block findInst $name] setPlacementStatus PLACED }
+  }
   detailed_placement
   lock_cells PLACED
   set rerouted [lsort -unique [concat $rerouted [reroute $snapshot repair_$rounds]]]
@@ -1040,7 +1153,7 @@ while 1 {
     [sta::max_fanout_violation_count]]
   set limits_kept [expr {[lindex $limits 0] <= [lindex $start_limits 0] && [lindex $limits 1] <= [lindex $start_limits 1] \
     && [lindex $limits 2] <= [lindex $start_limits 2]}]
-  if {($setup >= $eco_setup_target && $hold >= 0.0 && $limits_kept) || $rounds >= 3} break
+  if {($setup >= $eco_setup_target && $hold >= 0.0 && $limits_kept) || $rounds >= $eco_rounds} break
 }
 
 # Repair antennas
