@@ -14,21 +14,20 @@ set eco_scan_chains {rx_clk {0} clk_core {1 2 3 4 5 6 7 8 9}}
 # Placement
 set eco_place_density 0.7
 
-# Repair rounds
+# Repair rounds. Start cells are locked through repair, which else shifted 59 of them by a
+# site or two to fit its buffers. The slot look-up from the queue head met by only 0.046 ns
+# before the ECO and runs through start cells that repair may not size, so from the second
+# round on the start cells on paths under 0.15 ns of extracted slack are upsized where the
+# larger cell fits at its own origin.
 set eco_setup_target 0.02
+set eco_repair_locked 1
+set eco_upsize_slack 0.15
 
-# Area recovery. Cells downsize with 0.3 ns of setup slack on at most 0.15 pF, while setup in
-# both modes stays above 0.08 ns. The 30 um2 beyond the ECO's own area leave room for antenna
-# diodes. The test control ports are held by case analysis, so their trees may be recovered.
-set eco_recovery_slack 0.3
-set eco_recovery_load 0.15
-set eco_recovery_floor 0.08
-set eco_area_margin 30.0
+# Area recovery is off. The queue's storage alone adds about 10,000 um2, which no downsizing
+# in the fixed outline recovers, and downsized cells and removed buffers cost setup on the
+# routed wires. The test control ports are held by case analysis, so upsizing may take their
+# trees.
+set eco_recover_area 0
 set eco_free_ports {scan_mode scan_en}
-
-# Buffer removal, with loads within 60 um, and 0.35 ns of hold slack for a hold buffer
-set eco_removal_slack 0.4
-set eco_removal_reach 60.0
-set eco_removal_hold_slack 0.35
 
 source flow/common/eco2.tcl
