@@ -738,8 +738,8 @@ proc repair_changes {} {
   name_new_objects
 }
 
-# Upsize start cells on the late paths where the larger cell fits the free sites at its own
-# origin, so that none of them moves. A swap stays only where its path gains, the worst slack
+# Upsize start cells on the late paths where the larger cell fits at its own origin beside the
+# other start cells, so that none of them moves. New cells in its way are legalized after. A swap stays only where its path gains, the worst slack
 # does not drop, fast hold keeps its margin and no slew, load or fanout check is added. It runs
 # on the extracted wires of the round before, because repair's estimates read the late paths
 # up to 0.3 ns better than these.
@@ -764,7 +764,11 @@ proc larger_master {master} {
 }
 proc row_spans {} {
   set row_height [[[$::db findMaster sg13g2_inv_1] getSite] getHeight]
-  set boxes [lmap inst [$::block getInsts] { list [$inst getBBox] [$inst getName] }]
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]] || [dict exists $::gone_names [$inst getName]]} continue
+    lappend boxes [list [$inst getBBox] [$inst getName]]
+  }
   foreach blockage [$::block getBlockages] { lappend boxes [list [$blockage getBBox] blockage] }
   set spans {}
   foreach entry $boxes {
