@@ -69,3 +69,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 034,2026-12-25,bxa_top,slack,0.066,0.000,0.124,,,8057039
 035,2026-12-25,bxa_top,finish,0.060,0.000,0.127,,0,8057039
 035,2026-12-25,bxa_top,slack,0.074,0.000,0.119,,,8057039
+036,2026-12-26,bxa_lane,eco3,-0.042,-0.108,0.106,,0,1563831
