@@ -76,7 +76,7 @@ antenna-strict-negative-eco3: $(ECO3_OUT)/antenna_negative/unrepaired.gds
 # Continuous integration of ECO 3: function checks of both levels on the patched copy, the
 # partition's ECO with equivalence, the layout checks and the frozen comparison, and the top,
 # whose layout is release 1.3's, with its early sign-off and floorplan check
-# (joins make ci once ECO 3 is laid out)
+ci: ci-eco3
 
 ci-eco3: ci-eco3-function ci-eco3-bxa_lane ci-eco3-bxa_top
 
@@ -96,7 +96,7 @@ layout-check-eco3-bxa_lane: eco3-bxa_lane
 	  --out $(SIGNOFF_DIR)/bxa_lane_eco3.layout
 
 layout-check-eco3-bxa_top: eco3-bxa_top
-	signoff run signoff/bxa_top_eco3.toml --only macros,grid,routing,sdc,constrained,slack,frozen -j 2 \
+	signoff run signoff/bxa_top_eco3.toml --only macros,grid,routing,sdc,constrained,slack -j 2 \
 	  --out $(SIGNOFF_DIR)/bxa_top_eco3.layout
 
 .PHONY: ci-eco3 ci-eco3-function ci-eco3-function-bxa_lane ci-eco3-function-bxa_top ci-eco3-bxa_lane

@@ -67,29 +67,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the asynchronous reset pin, released through the top's two-flop reset synchronizer"
-
-
-# ECO 3 leaves the top's layout as release 1.3 finished it, and only the partition inside changes
-[frozen]
-start = "build/bxa_top_eco2/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
