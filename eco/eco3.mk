@@ -62,11 +62,22 @@ $(B)/bxa_lane_eco3/eco3.sum: $(B)/bxa_lane_eco3/eco3/edit.tcl $(B)/bxa_lane_eco2
 	  flow/bxa_lane/eco3.tcl flow/common/eco2.tcl flow/bxa_lane/setup.tcl flow/common/open.tcl \
 	  flow/common/cells.tcl $(wildcard constraints/bxa_lane.*.sdc) tools/tools.mk
 
-$(B)/bxa_lane_eco3/final/final.def $(B)/bxa_lane_eco3/final/final.v $(B)/bxa_lane_eco3/final/final.spef &: $(B)/bxa_lane_eco3/eco3.sum
-	@mkdir -p $(B)/bxa_lane_eco3/final $(B)/bxa_lane_eco3/eco3
-	LEVEL=bxa_lane STAGE=eco3 STAGE_INPUT=$(B)/bxa_lane_eco2/final/final.def STAGE_DIR=$(B)/bxa_lane_eco3/final \
+$(B)/bxa_lane_eco3/edit/final.def $(B)/bxa_lane_eco3/edit/final.v $(B)/bxa_lane_eco3/edit/final.spef &: $(B)/bxa_lane_eco3/eco3.sum
+	@mkdir -p $(B)/bxa_lane_eco3/edit $(B)/bxa_lane_eco3/eco3
+	LEVEL=bxa_lane STAGE=eco3 STAGE_INPUT=$(B)/bxa_lane_eco2/final/final.def STAGE_DIR=$(B)/bxa_lane_eco3/edit \
 	  ECO_EDIT=$(B)/bxa_lane_eco3/eco3/edit.tcl ECO_REPORT_DIR=$(B)/bxa_lane_eco3/eco3 ECO_LANE_VIEWS=$(eco3_lane_views) \
 	  $(PNR) flow/bxa_lane/eco3.tcl 2>&1 | tee $(B)/bxa_lane_eco3/eco3/eco3.log
+
+# Timing repair on the ECO's routed layout, on the extracted routes
+$(B)/bxa_lane_eco3/finish.sum: $(B)/bxa_lane_eco3/edit/final.def FORCE
+	@tclsh flow/common/stamp.tcl $@ $(B)/bxa_lane_eco3/edit/final.def flow/bxa_lane/eco3_finish.tcl \
+	  flow/bxa_lane/setup.tcl flow/common/open.tcl flow/common/cells.tcl $(wildcard constraints/bxa_lane.*.sdc) \
+	  tools/tools.mk
+
+$(B)/bxa_lane_eco3/final/final.def $(B)/bxa_lane_eco3/final/final.v $(B)/bxa_lane_eco3/final/final.spef &: $(B)/bxa_lane_eco3/finish.sum
+	@mkdir -p $(B)/bxa_lane_eco3/final
+	LEVEL=bxa_lane STAGE=finish STAGE_INPUT=$(B)/bxa_lane_eco3/edit/final.def STAGE_DIR=$(B)/bxa_lane_eco3/final \
+	  $(PNR) flow/bxa_lane/eco3_finish.tcl 2>&1 | tee $(B)/bxa_lane_eco3/final/finish.log
 
 eco3-layout-bxa_lane: $(B)/bxa_lane_eco3/final/final.def
 .PHONY: eco3-layout-bxa_lane
