@@ -51,11 +51,15 @@ $(B)/bxa_lane_eco3/patch.sum: $(B)/bxa_lane_eco3/synth/netlist.v $(B)/bxa_lane_e
 	@tclsh flow/common/stamp.tcl $@ $(B)/bxa_lane_eco3/synth/netlist.v $(B)/bxa_lane_eco2/final/final.v \
 	  flow/common/eco2_patch.py flow/common/cells.tcl eco/eco3.mk
 
+# The grant rule reaches every slot count and drop flag only through a head slot, an open tag and
+# a queue count that random values rarely meet together, and 2,097,152 patterns still found 36
+# of 256 counts unchanged, so every endpoint of the slot banks and queues is taken as changed.
 $(B)/bxa_lane_eco3/eco3/edit.tcl: $(B)/bxa_lane_eco3/patch.sum
 	@mkdir -p $(@D)
 	python3 flow/common/eco2_patch.py --liberty $(ECO1_LIBERTY) --prefix eco3_ \
 	  --patched $(B)/bxa_lane_eco3/synth/netlist.v --layout $(B)/bxa_lane_eco2/final/final.v \
-	  --twins "$(ECO1_TWINS)" --ignore-ports 'scan_out*' --edit $@ --report $(@D)/cones.rpt 2>&1 | tee $(@D)/patch.log
+	  --twins "$(ECO1_TWINS)" --ignore-ports 'scan_out*' --changed 'g_bank*.u_slot_bank.*' 'g_bank*.u_queue.*' \
+	  --edit $@ --report $(@D)/cones.rpt 2>&1 | tee $(@D)/patch.log
 
 $(B)/bxa_lane_eco3/eco3.sum: $(B)/bxa_lane_eco3/eco3/edit.tcl $(B)/bxa_lane_eco2/final/final.def FORCE
 	@tclsh flow/common/stamp.tcl $@ $(B)/bxa_lane_eco3/eco3/edit.tcl $(B)/bxa_lane_eco2/final/final.def \
@@ -122,19 +126,23 @@ eco3-frozen: eco3-bxa_lane
 
 .PHONY: eco3-frozen
 
-# The top keeps release 1.3's finished layout, because its own RTL is unchanged and the
-# partition keeps its pins, outline and LEF. Only the top's GDS takes the new partition's.
+# The top's own RTL is unchanged, and the partition keeps its pins, outline and LEF, so the
+# top starts from release 1.3's finished layout and its netlist. A timing repair with the ECO 3
+# partition's views gives its final layout.
 $(B)/bxa_top_eco3/synth/netlist.v: $(B)/bxa_top_eco2/synth/netlist.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(B)/bxa_top_eco3/final/final.def: $(B)/bxa_top_eco2/final/final.def
-	@mkdir -p $(@D)
-	cp $< $@
+$(B)/bxa_top_eco3/finish.sum: $(B)/bxa_top_eco2/final/final.def $(eco3_lane_view_files) FORCE
+	@tclsh flow/common/stamp.tcl $@ $(B)/bxa_top_eco2/final/final.def flow/bxa_top/eco3_finish.tcl \
+	  flow/bxa_top/setup.tcl flow/bxa_top/eco2_settings.tcl flow/common/open.tcl flow/common/cells.tcl \
+	  $(wildcard constraints/bxa_top.*.sdc) tools/tools.mk $(eco3_lane_view_files)
 
-$(B)/bxa_top_eco3/final/final.v $(B)/bxa_top_eco3/final/final.spef: $(B)/bxa_top_eco3/final/final.%: $(B)/bxa_top_eco2/final/final.%
-	@mkdir -p $(@D)
-	cp $< $@
+$(B)/bxa_top_eco3/final/final.def $(B)/bxa_top_eco3/final/final.v $(B)/bxa_top_eco3/final/final.spef &: $(B)/bxa_top_eco3/finish.sum
+	@mkdir -p $(B)/bxa_top_eco3/final
+	LEVEL=bxa_top STAGE=finish STAGE_INPUT=$(B)/bxa_top_eco2/final/final.def STAGE_DIR=$(B)/bxa_top_eco3/final \
+	  PARTITION_VIEWS=$(eco3_lane_views) LEVEL_SETTINGS=flow/bxa_top/eco2_settings.tcl \
+	  $(PNR) flow/bxa_top/eco3_finish.tcl 2>&1 | tee $(B)/bxa_top_eco3/final/finish.log
 
 $(B)/bxa_top_eco3/final/final.gds: $(B)/bxa_top_eco3/final/final.def flow/common/gds.py \
   $(B)/bxa_lane_eco3/final/final.gds $(eco3_lane_views)/bxa_lane.lef

@@ -1,7 +1,7 @@
 # Frozen exceptions of bxa_lane_eco3, written by eco/eco2_frozen.py from
 # the ECO's change report. Rewrite it with make eco3-frozen after the ECO changes.
 [frozen]
-reason = """eco3_clock_leaf_*: leaf buffers that ECO 3 adds for its new registers; 164 named cells: registers that ECO 3's patch adds, new sinks of the clock tree; 1697 named start cells: gates left dead once the changed registers took their new cones"""
+reason = """eco3_clock_leaf_*: leaf buffers that ECO 3 adds for its new registers; 164 named cells: registers that ECO 3's patch adds, new sinks of the clock tree; 2093 named start cells: gates left dead once the changed registers took their new cones"""
 except = [
   "eco3_clock_leaf_*",
   # registers that ECO 3's patch adds, new sinks of the clock tree
@@ -1770,6 +1770,402 @@ except = [
   "fanout4045",
   "fanout4074",
   "fanout4207",
+  "g_bank[0].u_queue.entries[0][20]$_DFFE_PP__564",
+  "g_bank[0].u_queue.entries[0][23]$_DFFE_PP__561",
+  "g_bank[0].u_queue.entries[0][4]$_DFFE_PP__571",
+  "g_bank[0].u_queue.entries[0][9]$_DFFE_PP__551",
+  "g_bank[0].u_queue.entries[1][15]$_DFFE_PP__555",
+  "g_bank[0].u_queue.entries[1][27]$_DFFE_PP__558",
+  "g_bank[0].u_queue.entries[1][31]$_DFFE_PP__554",
+  "g_bank[0].u_queue.entries[1][32]$_DFFE_PP__560",
+  "g_bank[0].u_queue.entries[1][9]$_DFFE_PP__549",
+  "g_bank[0].u_queue.entries[2][13]$_DFFE_PP__544",
+  "g_bank[0].u_queue.entries[2][16]$_DFFE_PP__547",
+  "g_bank[0].u_queue.entries[2][1]$_DFFE_PP__541",
+  "g_bank[0].u_queue.entries[2][28]$_DFFE_PP__550",
+  "g_bank[0].u_queue.entries[2][35]$_DFFE_PP__553",
+  "g_bank[0].u_queue.entries[2][8]$_DFFE_PP__531",
+  "g_bank[0].u_queue.entries[3][11]$_DFFE_PP__507",
+  "g_bank[0].u_queue.entries[3][20]$_DFFE_PP__539",
+  "g_bank[0].u_queue.entries[3][40]$_DFFE_PP__526",
+  "g_bank[0].u_slot_bank.u_sram.read_data[10]$_DFF_P__577",
+  "g_bank[0].u_slot_bank.u_sram.read_data[18]$_DFF_P__585",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1136",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1137",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1138",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1146",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1147",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1148",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1149",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1150",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1151",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1152",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1160",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1161",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1162",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1163",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1164",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1165",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1166",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1171",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1172",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1173",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1174",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1175",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1176",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1177",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1178",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1179",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1180",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1181",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1182",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1183",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1184",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1185",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1186",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1187",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1188",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1189",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1190",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1191",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1192",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1193",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1194",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1195",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1196",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1197",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1199",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1200",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1201",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1202",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1203",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1204",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1205",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1206",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1207",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1208",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1209",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1210",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1211",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1212",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1213",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1214",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1215",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1216",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1217",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1218",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1219",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1220",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1221",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1222",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1223",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1224",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1225",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1226",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1227",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1228",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1229",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1230",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1231",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1232",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1233",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1234",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1235",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1236",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1237",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1238",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1239",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1240",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1241",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1242",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1243",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1244",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1245",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1246",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1247",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1248",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1249",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1250",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1251",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1252",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1253",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1254",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1255",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1256",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1257",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1258",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1259",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1260",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1261",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1262",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1263",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1264",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1265",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1306",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1307",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1308",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1309",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1310",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1311",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1312",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1319",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1320",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1321",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1322",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1323",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1324",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1325",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1326",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1327",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1328",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1329",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1330",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1331",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1332",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1335",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1336",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1337",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1338",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1339",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1340",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1341",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1342",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1343",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1344",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1345",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1346",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1347",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1348",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1349",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1350",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1351",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1352",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1353",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1354",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1355",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_1356",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_310",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_312",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_314",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_315",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_316",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_317",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_318",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_319",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_320",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_321",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_322",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_323",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_324",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_325",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_326",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_327",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_575",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_579",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_589",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_619",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_646",
+  "g_bank[0].u_slot_bank.u_sram.u_macro_679",
+  "g_bank[1].u_queue.entries[0][12]$_DFFE_PP__521",
+  "g_bank[1].u_queue.entries[0][24]$_DFFE_PP__504",
+  "g_bank[1].u_queue.entries[0][39]$_DFFE_PP__498",
+  "g_bank[1].u_queue.entries[0][9]$_DFFE_PP__542",
+  "g_bank[1].u_queue.entries[1][12]$_DFFE_PP__513",
+  "g_bank[1].u_queue.entries[1][17]$_DFFE_PP__524",
+  "g_bank[1].u_queue.entries[1][1]$_DFFE_PP__535",
+  "g_bank[1].u_queue.entries[1][22]$_DFFE_PP__488",
+  "g_bank[1].u_queue.entries[1][34]$_DFFE_PP__467",
+  "g_bank[1].u_queue.entries[2][10]$_DFFE_PP__502",
+  "g_bank[1].u_queue.entries[2][14]$_DFFE_PP__486",
+  "g_bank[1].u_queue.entries[2][19]$_DFFE_PP__470",
+  "g_bank[1].u_queue.entries[2][39]$_DFFE_PP__437",
+  "g_bank[1].u_queue.entries[2][9]$_DFFE_PP__520",
+  "g_bank[1].u_queue.entries[3][18]$_DFFE_PP__454",
+  "g_bank[1].u_queue.entries[3][21]$_DFFE_PP__484",
+  "g_bank[1].u_queue.entries[3][28]$_DFFE_PP__430",
+  "g_bank[1].u_queue.entries[3][37]$_DFFE_PP__452",
+  "g_bank[1].u_slot_bank.u_sram.read_data[13]$_DFF_P__570",
+  "g_bank[1].u_slot_bank.u_sram.read_data[22]$_DFF_P__567",
+  "g_bank[1].u_slot_bank.u_sram.read_data[28]$_DFF_P__562",
+  "g_bank[1].u_slot_bank.u_sram.read_data[6]$_DFF_P__573",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1000",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1001",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1002",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1003",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1004",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1005",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1013",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1014",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1015",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1016",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1017",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1018",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1019",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1027",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1028",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1029",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1030",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1031",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1032",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1033",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1048",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1049",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1050",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1051",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1052",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1053",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1054",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1062",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1063",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1064",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1065",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1066",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1067",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1068",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1076",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1077",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1078",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1079",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1080",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1081",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1082",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1083",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1085",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1086",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1087",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1088",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1089",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1097",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1098",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1099",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1100",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1101",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1102",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1103",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1111",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1112",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1113",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1114",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1115",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1116",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1117",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1125",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1126",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1127",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1128",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1129",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1130",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1131",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1139",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1140",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1141",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1142",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1143",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1144",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1145",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1153",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1154",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1155",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1156",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1157",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1158",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1159",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1167",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1168",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1169",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1170",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1267",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1268",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1269",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1270",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1271",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1272",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1274",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1275",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1276",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1277",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1278",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1279",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1280",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1281",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1282",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1283",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1284",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1285",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1286",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1287",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1288",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1289",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1290",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1291",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1292",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1293",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1294",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1295",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1296",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1297",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1298",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1299",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1300",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1301",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1302",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1303",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1304",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1305",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1313",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1314",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1315",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1316",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1317",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1318",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1333",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_1334",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_271",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_275",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_277",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_281",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_285",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_288",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_292",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_295",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_298",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_299",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_303",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_305",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_307",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_309",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_311",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_313",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_557",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_559",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_568",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_572",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_576",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_926",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_927",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_928",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_943",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_944",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_945",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_946",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_947",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_948",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_949",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_964",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_965",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_966",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_967",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_968",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_969",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_970",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_978",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_979",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_980",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_981",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_982",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_983",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_984",
+  "g_bank[1].u_slot_bank.u_sram.u_macro_999",
   "hold14",
   "hold16",
   "hold1608",

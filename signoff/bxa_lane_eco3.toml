@@ -117,21 +117,21 @@ reason = "the asynchronous reset pin, released through a two-flop reset synchron
 start = "build/bxa_lane_eco2/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# ECO 3's own goals on the frozen figures, from the size of its patch (2,981 cells, 2,817 gates
+# ECO 3's own goals on the frozen figures, from the size of its patch (3,719 cells, 3,555 gates
 # and 164 registers) by ECO 1's rule: twice its cells plus 128 for cells added or removed, plus
 # 512 for cells resized in place, eight nets a cell plus 1,024 for nets rerouted, and no start
 # cell moved
 [[goal]]
 figure = "cells_added"
-max = 6090
+max = 7566
 
 [[goal]]
 figure = "cells_removed"
-max = 6090
+max = 7566
 
 [[goal]]
 figure = "cells_resized"
-max = 6474
+max = 7950
 
 [[goal]]
 figure = "cells_moved"
@@ -139,4 +139,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24872
+max = 30776

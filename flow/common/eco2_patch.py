@@ -749,6 +749,8 @@ def main():
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="output ports that the layout drives itself")
     parser.add_argument("--rounds", type=int, default=4)
     parser.add_argument("--width", type=int, default=1 << 16)
+    parser.add_argument("--changed", nargs="*", default=[],
+                        help="instances whose endpoints are taken as changed without simulation")
     parser.add_argument("--edit", required=True, help="Tcl edit script to write")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -816,7 +818,11 @@ def main():
             log("endpoint %s is new, but not on a new register" % (end,))
             sys.exit(1)
         layout_net = layout_ends[end]
-        if signature(0, net) != signature(1, layout_net):
+        plain_name = end[1].replace("\\", "")
+        if end[0] == "pin" and any(fnmatch.fnmatchcase(plain_name, pattern) for pattern in arguments.changed):
+            changed.append(end)
+            reasons[end] = "in the change's reach"
+        elif signature(0, net) != signature(1, layout_net):
             changed.append(end)
             reasons[end] = "differs"
         elif patched_keys[net] == layout_keys[layout_net]:
