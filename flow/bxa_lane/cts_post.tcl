@@ -5,13 +5,21 @@
 # the rx mux alone, so that the two trees meet in shift and the functional rx clock keeps its
 # short insertion.
 
-# Find the rx mux and its scan_clk input
-set rx_net [[$block findBTerm rx_clk] getNet]
+# Find the rx mux and its scan_clk input, behind any root buffer that the tree builder put on
+# the port's net
+set rx_nets [list [[$block findBTerm rx_clk] getNet]]
 set rx_mux ""
-foreach load [$rx_net getITerms] {
-  if {[string match sg13g2_mux2_* [[[$load getInst] getMaster] getName]]} {
-    set rx_mux [$load getInst]
-    set rx_input [[$load getMTerm] getName]
+while {$rx_mux eq "" && [llength $rx_nets]} {
+  set rx_net [lindex $rx_nets 0]
+  set rx_nets [lrange $rx_nets 1 end]
+  foreach load [$rx_net getITerms] {
+    set master [[[$load getInst] getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      set rx_mux [$load getInst]
+      set rx_input [[$load getMTerm] getName]
+    } elseif {[string match sg13g2_buf_* $master] && [$load isInputSignal]} {
+      lappend rx_nets [[[$load getInst] findITerm X] getNet]
+    }
   }
 }
 if {$rx_mux eq ""} {
@@ -25,14 +33,14 @@ estimate_parasitics -placement
 set gap [expr {[mean_clock_arrival_of clk_core] - [mean_clock_arrival_of rx_clk]}]
 puts [format "cts_post: core tree %.3f ns after the rx tree" $gap]
 
-# Chain delay cells ahead of the mux pin until the shift clock reaches the rx flops within half
-# a cell of the core flops. Keep them from timing repair, which takes them for buffers and
-# removes them.
+# Chain delay cells ahead of the mux pin while a whole cell fits in the gap. The rx tree must not
+# end later than the core tree, because the trim at the eco stage can only add delay. Keep the
+# cells from timing repair, which takes them for buffers and removes them.
 set delay_master [[ord::get_db] findMaster $shift_balance_cell]
 lassign [$scan_pin getAvgXY] found x y
 set chain 0
 set added 0.0
-while {$gap - $added > $shift_balance_step / 2} {
+while {$gap - $added >= $shift_balance_step} {
   set source_net [$scan_pin getNet]
   set cell [odb::dbInst_create $block $delay_master "shift_balance_$chain"]
   set net [odb::dbNet_create $block "shift_balance_net_$chain"]

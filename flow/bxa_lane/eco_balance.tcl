@@ -46,12 +46,20 @@ proc shift_gap {} {
   expr {[mean_late_arrival $core_pins] - [mean_late_arrival $rx_pins]}
 }
 
-# The rx mux on the rx_clk net, and its scan_clk input
+# The rx mux on the rx_clk net, behind any root buffer of the tree, and its scan_clk input
+set rx_nets [list [[$block findBTerm rx_clk] getNet]]
 set rx_mux ""
-foreach load [[[$block findBTerm rx_clk] getNet] getITerms] {
-  if {[string match sg13g2_mux2_* [[[$load getInst] getMaster] getName]]} {
-    set rx_mux [$load getInst]
-    set rx_input [[$load getMTerm] getName]
+while {$rx_mux eq "" && [llength $rx_nets]} {
+  set rx_net [lindex $rx_nets 0]
+  set rx_nets [lrange $rx_nets 1 end]
+  foreach load [$rx_net getITerms] {
+    set master [[[$load getInst] getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      set rx_mux [$load getInst]
+      set rx_input [[$load getMTerm] getName]
+    } elseif {[string match sg13g2_buf_* $master] && [$load isInputSignal]} {
+      lappend rx_nets [[[$load getInst] findITerm X] getNet]
+    }
   }
 }
 if {$rx_mux eq ""} {
