@@ -40,50 +40,34 @@ $(B)/bxa_lane_eco3/synth/netlist.v: $(B)/bxa_lane_eco3/synth.sum
 synth-bxa_lane_eco3: $(B)/bxa_lane_eco3/synth/netlist.v
 .PHONY: synth-bxa_lane_eco3
 
-# Partition ECO on its release 1.3 routed layout, by ECO 2's scripts. New cells and nets take
-# the prefix eco3_.
+# The partition is laid out again from the patched RTL by the released stages, keeping the
+# signal pins of release 1.1's views (PIN_LEF), so that the top's routes still meet them. A
+# functional ECO on release 1.3's partition copied cones whose changes random patterns rarely
+# showed and reused layout nets with the old grant rule, which equivalence found (run 036).
 eco3_lane_views := $(B)/bxa_lane_eco3/abstract
 eco3_lane_view_files := $(eco3_lane_views)/bxa_lane.lef \
   $(foreach corner,slow typ fast,$(eco3_lane_views)/bxa_lane_$(corner).lib) \
   $(foreach corner,slow fast,$(eco3_lane_views)/bxa_lane_shift_$(corner).lib)
+eco3_pin_lef := $(B)/bxa_lane/abstract/bxa_lane.lef
 
-$(B)/bxa_lane_eco3/patch.sum: $(B)/bxa_lane_eco3/synth/netlist.v $(B)/bxa_lane_eco2/final/final.v FORCE
-	@tclsh flow/common/stamp.tcl $@ $(B)/bxa_lane_eco3/synth/netlist.v $(B)/bxa_lane_eco2/final/final.v \
-	  flow/common/eco2_patch.py flow/common/cells.tcl eco/eco3.mk
+define eco3_lane_stage
+$(B)/bxa_lane_eco3/$(1).sum: $(B)/bxa_lane_eco3/$(input_$(1)) $(eco3_pin_lef) FORCE
+	@tclsh flow/common/stamp.tcl $$@ $(B)/bxa_lane_eco3/$(input_$(1)) $(call script,bxa_lane,$(1)) \
+	  $(subst $(B)/bxa_lane/,$(B)/bxa_lane_eco3/,$(call extra_$(1),bxa_lane)) flow/bxa_lane/setup.tcl \
+	  flow/common/open.tcl flow/common/cells.tcl $(wildcard constraints/bxa_lane.*.sdc) tools/tools.mk \
+	  $(eco3_pin_lef)
 
-# The grant rule reaches every slot count and drop flag only through a head slot, an open tag and
-# a queue count that random values rarely meet together, and 2,097,152 patterns still found 36
-# of 256 counts unchanged, so every endpoint of the slot banks and queues is taken as changed.
-$(B)/bxa_lane_eco3/eco3/edit.tcl: $(B)/bxa_lane_eco3/patch.sum
-	@mkdir -p $(@D)
-	python3 flow/common/eco2_patch.py --liberty $(ECO1_LIBERTY) --prefix eco3_ \
-	  --patched $(B)/bxa_lane_eco3/synth/netlist.v --layout $(B)/bxa_lane_eco2/final/final.v \
-	  --twins "$(ECO1_TWINS)" --ignore-ports 'scan_out*' --changed 'g_bank*.u_slot_bank.*' 'g_bank*.u_queue.*' \
-	  --edit $@ --report $(@D)/cones.rpt 2>&1 | tee $(@D)/patch.log
+$(B)/bxa_lane_eco3/$(1)/$(or $(output_$(1)),$(1).def): $(B)/bxa_lane_eco3/$(1).sum
+	@mkdir -p $$(@D)
+	LEVEL=bxa_lane STAGE=$(1) STAGE_INPUT=$(B)/bxa_lane_eco3/$(input_$(1)) STAGE_DIR=$$(@D) \
+	  PIN_LEF=$(eco3_pin_lef) $$(PNR) $(call script,bxa_lane,$(1)) 2>&1 | tee $$(@D)/$(1).log
+endef
+$(foreach stage,$(PNR_STAGES),$(eval $(call eco3_lane_stage,$(stage))))
 
-$(B)/bxa_lane_eco3/eco3.sum: $(B)/bxa_lane_eco3/eco3/edit.tcl $(B)/bxa_lane_eco2/final/final.def FORCE
-	@tclsh flow/common/stamp.tcl $@ $(B)/bxa_lane_eco3/eco3/edit.tcl $(B)/bxa_lane_eco2/final/final.def \
-	  flow/bxa_lane/eco3.tcl flow/common/eco2.tcl flow/bxa_lane/setup.tcl flow/common/open.tcl \
-	  flow/common/cells.tcl $(wildcard constraints/bxa_lane.*.sdc) tools/tools.mk
+$(B)/bxa_lane_eco3/final/final.v $(B)/bxa_lane_eco3/final/final.spef: $(B)/bxa_lane_eco3/final/final.def
+	@test -f $@
 
-$(B)/bxa_lane_eco3/edit/final.def $(B)/bxa_lane_eco3/edit/final.v $(B)/bxa_lane_eco3/edit/final.spef &: $(B)/bxa_lane_eco3/eco3.sum
-	@mkdir -p $(B)/bxa_lane_eco3/edit $(B)/bxa_lane_eco3/eco3
-	LEVEL=bxa_lane STAGE=eco3 STAGE_INPUT=$(B)/bxa_lane_eco2/final/final.def STAGE_DIR=$(B)/bxa_lane_eco3/edit \
-	  ECO_EDIT=$(B)/bxa_lane_eco3/eco3/edit.tcl ECO_REPORT_DIR=$(B)/bxa_lane_eco3/eco3 ECO_LANE_VIEWS=$(eco3_lane_views) \
-	  $(PNR) flow/bxa_lane/eco3.tcl 2>&1 | tee $(B)/bxa_lane_eco3/eco3/eco3.log
-
-# Timing repair on the ECO's routed layout, on the extracted routes
-$(B)/bxa_lane_eco3/finish.sum: $(B)/bxa_lane_eco3/edit/final.def FORCE
-	@tclsh flow/common/stamp.tcl $@ $(B)/bxa_lane_eco3/edit/final.def flow/bxa_lane/eco3_finish.tcl \
-	  flow/bxa_lane/setup.tcl flow/common/open.tcl flow/common/cells.tcl $(wildcard constraints/bxa_lane.*.sdc) \
-	  tools/tools.mk
-
-$(B)/bxa_lane_eco3/final/final.def $(B)/bxa_lane_eco3/final/final.v $(B)/bxa_lane_eco3/final/final.spef &: $(B)/bxa_lane_eco3/finish.sum
-	@mkdir -p $(B)/bxa_lane_eco3/final
-	LEVEL=bxa_lane STAGE=finish STAGE_INPUT=$(B)/bxa_lane_eco3/edit/final.def STAGE_DIR=$(B)/bxa_lane_eco3/final \
-	  $(PNR) flow/bxa_lane/eco3_finish.tcl 2>&1 | tee $(B)/bxa_lane_eco3/final/finish.log
-
-eco3-layout-bxa_lane: $(B)/bxa_lane_eco3/final/final.def
+eco3-layout-bxa_lane: $(B)/bxa_lane_eco3/place_timing/timing.rpt $(B)/bxa_lane_eco3/final/final.def
 .PHONY: eco3-layout-bxa_lane
 
 # Partition views, by the released view script, one corner and mode a session
@@ -106,9 +90,12 @@ $(eco3_lane_views)/bxa_lane_shift_slow.lib $(eco3_lane_views)/bxa_lane_shift_fas
 	MODE=shift CORNER=$* VIEW_INPUT=$(B)/bxa_lane_eco3/final/final.def VIEW_DIR=$(@D) \
 	  $(PNR) flow/bxa_lane/abstract.tcl 2>&1 | tee $(@D)/abstract_shift_$*.log
 
-# The partition's pins and outline must stay those of release 1.1
+# The partition's pins, outline and obstructions must stay those of release 1.1. The antenna
+# figures of its pins follow the new routes.
 $(eco3_lane_views)/lef.check: $(eco3_lane_views)/bxa_lane.lef $(B)/bxa_lane/abstract/bxa_lane.lef
-	cmp $^ && touch $@
+	grep -v ANTENNA $< > $@.new
+	grep -v ANTENNA $(word 2,$^) > $@.old
+	cmp $@.new $@.old && touch $@
 
 abstract-bxa_lane_eco3: $(eco3_lane_view_files) $(eco3_lane_views)/lef.check
 .PHONY: abstract-bxa_lane_eco3
@@ -120,11 +107,6 @@ $(B)/bxa_lane_eco3/final/final.gds: $(B)/bxa_lane_eco3/final/final.def flow/comm
 eco3-bxa_lane: $(B)/bxa_lane_eco3/final/final.gds abstract-bxa_lane_eco3
 .PHONY: eco3-bxa_lane
 
-# Frozen exceptions of the partition, from its ECO 3 change report
-eco3-frozen: eco3-bxa_lane
-	python3 eco/eco2_frozen.py bxa_lane $(B)/bxa_lane_eco3/eco3/changes.rpt signoff/bxa_lane_eco3.frozen.toml --eco 3
-
-.PHONY: eco3-frozen
 
 # The top's own RTL is unchanged, and the partition keeps its pins, outline and LEF, so the
 # top starts from release 1.3's finished layout and its netlist. A timing repair with the ECO 3

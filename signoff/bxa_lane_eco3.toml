@@ -1,4 +1,4 @@
-include = ["signoff/bxa_lane_eco3.limits.toml", "signoff/coverage.toml", "signoff/bxa_lane_eco3.frozen.toml"]
+include = ["signoff/bxa_lane_eco3.limits.toml", "signoff/coverage.toml"]
 design = "build/eco3/src/designs/bxa_lane.json"
 
 [files]
@@ -111,32 +111,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the asynchronous reset pin, released through a two-flop reset synchronizer in each domain"
-
-# ECO 3 against the routed layout of release 1.3, which ECO 2 wrote
-[frozen]
-start = "build/bxa_lane_eco2/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
-# ECO 3's own goals on the frozen figures, from the size of its patch (3,719 cells, 3,555 gates
-# and 164 registers) by ECO 1's rule: twice its cells plus 128 for cells added or removed, plus
-# 512 for cells resized in place, eight nets a cell plus 1,024 for nets rerouted, and no start
-# cell moved
-[[goal]]
-figure = "cells_added"
-max = 7566
-
-[[goal]]
-figure = "cells_removed"
-max = 7566
-
-[[goal]]
-figure = "cells_resized"
-max = 7950
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 30776

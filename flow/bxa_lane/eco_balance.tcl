@@ -70,7 +70,9 @@ set scan_pin [$rx_mux findITerm [expr {$rx_input eq "A0" ? "A1" : "A0"}]]
 read_mode shift
 set gap [shift_gap]
 puts [format "eco_balance: in shift the core tree's mean is %.3f ns after the rx tree's" $gap]
-if {$gap < -$shift_trim_tolerance} {
+# The trim can only delay the rx tree. An rx tree later than the core tree by less than the
+# smallest cell is left as it is, because no trim brings the two closer.
+if {$gap < -[lindex $shift_trim_cells end]} {
   error [format "eco_balance: the rx tree is %.3f ns after the core tree, which a trim on the rx mux cannot mend" [expr {-$gap}]]
 }
 

@@ -167,6 +167,37 @@ set_io_pin_constraint -pin_names [port_names {rx_data*}] -group -order
 set_io_pin_constraint -pin_names [port_names $north_pins] -region top:*
 place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20
 
+# A partition laid out again keeps the signal pins of the views that the top was routed to,
+# where PIN_LEF names them
+if {[info exists ::env(PIN_LEF)]} {
+  set channel [open $::env(PIN_LEF) r]
+  set pin ""
+  set moved 0
+  foreach line [split [read $channel] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set pin [lindex $words 1]
+        set use ""
+        set layer ""
+      }
+      USE { set use [lindex $words 1] }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin ne "" && $use eq "SIGNAL"} {
+          lassign [lrange $words 1 4] x1 y1 x2 y2
+          place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+          incr moved
+          set pin ""
+        }
+      }
+    }
+  }
+  close $channel
+  puts "floorplan: $moved signal pins placed as in $::env(PIN_LEF)"
+}
+
 source flow/bxa_lane/pdn.tcl
 
 write_def $stage_dir/floorplan.def
