@@ -402,15 +402,29 @@ adds no register and no port. For the chip it changes the following:
   Hand-off files). ``make handoff-eco2`` writes release 1.3's views into
   ``build/eco2/handoff``.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ECO 3 (*Maryport-BXA specification*, section ECO 3), and it
+is not yet signed off. It adds no register and no port. Each lane holds its rate for random
+hits without release 1.3's condition on words that carry two hits for one bank, because each
+bank's write queue holds six hits and a slot read-out goes ahead of the queue while fewer
+than three hits wait. Fewer hits are then counted in ``QUEUE_FULL`` and fewer records in
+``LATE0`` to ``LATE3``. The partition is laid out again with release 1.1's pins, outline and
+obstructions, so only the antenna figures of its LEF pins change, and its GDS, netlist,
+parasitics and timing views are new. The top keeps release 1.3's layout with a timing
+repair. Its hand-off views (``make handoff-eco3``) have not been written yet.
+
 Limits and open items
 ---------------------
 
 The design works within these stated limits:
 
 * Each lane sustains half a hit per core cycle at ``BANKS`` = 2, for random hits with up
-  to eight in a bank in one crossing and at most one word a crossing that carries two hits
-  for one bank. Several such words in close succession can overflow that bank's write
-  queue. The block as a whole sustains about 1.75 hits per cycle, which the two single-port
+  to eight in a bank in one crossing. In release 1.3 that holds with at most one word a
+  crossing that carries two hits for one bank, since several such words in close
+  succession can overflow that bank's write queue. Release 1.4 lifts that condition for
+  random arrivals. The block as a whole sustains about 1.75 hits per cycle, which the two single-port
   event SRAMs set, and about 1.6 with random hit counts, since an event's last word is often
   half empty. Above that rate whole events are dropped, counted and flagged.
 * A lane frame must reach the pins between the strobe of its crossing and eight crossings
@@ -419,9 +433,12 @@ The design works within these stated limits:
   buffer to follow drift.
 * Calibration entries are not reset and must be written after power-up.
 
-The sign-off command passes both levels of release 1.1 in its release run (run 030), release
-1.3's partition in run 034 and release 1.3's top in run 035, each also under its release
-bars. The project's own scripts pass on both releases, flat timing included, and the kit's
+The sign-off command passes both levels of release 1.1 in its release run (run 030) and of
+release 1.2 in its release run (run 031), and release 1.3's partition in run 034 and release
+1.3's top in run 035, each also under its release bars. Release 1.3 is not signed off: its
+two levels passed in separate runs on a development build, and no ``make signoff-eco2`` has
+rebuilt and signed off both levels from a clean checkout, as the requirements ask. That run
+is left for the release that holds ECO 3 (*Maryport-BXA specification*, section ECO 3). The project's own scripts pass on both releases, flat timing included, and the kit's
 antenna deck made stricter finds no violation in release 1.3's top GDS (run 035). These
 counts of the specification are still missed, and each is listed in the project's open
 items:

@@ -671,18 +671,25 @@ mean with up to eight hits in a bank in one crossing (see Throughput). It change
 bank alone. Each bank's write queue holds six hits instead of four, and a slot read-out goes
 ahead of the queue while fewer than three hits wait, where release 1.3 wrote first from two.
 The RTL and testbench changes are patches in ``eco/eco3/``, which make applies after ECO 2's
-to a copy under ``build/eco3/src``. The partition is changed by a functional ECO on release
-1.3's routed partition, by ECO 2's steps. The top's RTL is unchanged and the partition keeps
-its pins, outline and LEF, so the top keeps release 1.3's finished layout, and only its GDS
-takes the new partition's. The queue's two more entries and the wider grant cost the
-partition about 1.9 points of routed utilization, which its fixed outline cannot give back.
+to a copy under ``build/eco3/src``.
+
+The partition is laid out again from the patched RTL by the released stages. Its floorplan
+takes the signal pins of release 1.1's views (``PIN_LEF``), so its LEF keeps the pins,
+outline and obstructions of release 1.1, and only the antenna figures of its pins follow
+the new routes. A functional ECO on release 1.3's partition was tried first and failed
+equivalence, because the grant rule changes every slot count and drop flag only when a
+head slot, an open tag and a queue count meet, which random patterns rarely showed (run 036).
+The queue's two more entries and the wider grant cost the partition 1.2 points of
+utilization (64.201% from 62.957%, run 036), which its fixed outline cannot give back.
+
+The top's RTL is unchanged, so the top keeps release 1.3's finished layout and netlist, and a
+timing repair stage (``flow/bxa_top/eco3_finish.tcl``) mends the paths that the new
+partition's views move, on the extracted routes, before the rows are filled again.
 
 The sign-off configurations ``bxa_lane_eco3`` and ``bxa_top_eco3`` hold the limits of their
-level unchanged. Each compares its layout with release 1.3's, the partition's with the
-exceptions that ``signoff/bxa_lane_eco3.frozen.toml`` lists (``make eco3-frozen``) and the
-top's with none. ``make signoff-eco3`` rebuilds release 1.1's layouts, ECO 1, ECO 2 and
-ECO 3 at both levels, both sign-off runs and their release bars, and the project's own
-scripts on release 1.4's layouts.
+level unchanged, with no frozen comparison, since both layouts are new. ``make signoff-eco3``
+rebuilds release 1.1's layouts, ECO 1, ECO 2 and ECO 3 at both levels, both sign-off runs
+and their release bars, and the project's own scripts on release 1.4's layouts.
 
 Test plan
 ---------
@@ -824,8 +831,9 @@ Run                         What it covers
                             one hit a word, then 12 or 13 hits over both banks, with the
                             records that follow on time. A read-out held back by later
                             hits to its bank must give a record on time when offered
-                            about 30 cycles into its window and late at about 35. On the
-                            top it runs inside ``late_lane``
+                            about 30 cycles into its window and late at about 38, after
+                            three frames of seven hits and one of four in release 1.4.
+                            On the top it runs inside ``late_lane``
 ``bank_burst``              release 1.3: six hits to one bank every twelfth crossing of
                             each lane, one hit a word, so that each burst meets the
                             read-out of the one before, with zero or one hit to the

@@ -1,127 +1,188 @@
-036 ECO 3 on the lane partition's routed layout
-==============================================
+036 ECO 3: the lane rate for random hits
+========================================
 
-ECO 3 deepens each slot bank's write queue from four entries to six and lets a slot read-out
-take the SRAM ahead of the queue while fewer than three hits wait (``eco/eco3/rtl.patch``).
-The partition is patched on ECO 2's routed layout by ECO 2's scripts. The patch is 164
-registers and 2,817 gates (35,500 um2 of new cells), and 1,697 gates of the old cones
-(15,239 um2) fall dead and are removed.
+Release 1.3 held the lane rate for random hits only with at most one word a crossing that
+carries two hits for one bank, a cap that its testbench applied. ECO 3 removes the cap from
+the testbench and changes the slot bank so that the rate holds without it. This run also
+repeats the project's own scripts on release 1.3's sign-off layouts, for the figures of the
+README's table.
 
-First run
----------
+Cause
+-----
 
-With ECO 2's settings the stage stopped on its own check after three repair rounds:
+A word carries two hits, and both may go to one bank. The bank SRAM takes one access a
+cycle, so each such word leaves one more hit in the bank's write queue. Release 1.3's queue
+held four hits and the write won the SRAM from two waiting hits on. Without the cap, the
+``random_rate`` run (16 stretches of 1000 crossings, one lane at two random hits a crossing
+in turn) lost a hit in ``QUEUE_FULL`` in 12 of 40 seeds. A queue of six, built from a copy of
+the RTL, lost none, but seed 16 still made lane 1's records late at both depths.
+
+A trace of seed 16 showed the second cause. Over 18 cycles bank 1 of lane 1 took about 14
+writes, so the queue held two to four hits and the write won nearly every cycle. The
+read-outs of the records of crossings 3386 and 3387 took six and seven cycles for two reads
+each, the six reads of crossing 3388 started five strobes into its window, and its record
+was offered in the cycle of the strobe that ends the window:
 
 .. code-block:: text
 
-   eco2: repaired_1, func slow: setup wns -0.180 ns, tns -1.661 ns
-   eco2: repaired_2, func slow: setup wns -0.102 ns, tns -0.720 ns
-   eco2: repaired_3, func slow: setup wns -0.185 ns, tns -3.405 ns
-   eco2: area +29552.9 um2, utilization 64.899% from 62.957%; 4133 added, 1804 removed, 77 resized, 59 moved, 5926 nets rerouted
-   eco2: 59 start cells moved and 0 left without record
+   TM 48589000 bxa_tb.dut.u_lane1.u_merge st=1 close=3396 ... sv=1 sr=1 data=20271c16d3c20000
+   ERROR: event 3388: lane 1 flagged late
+   ERROR: event 3388: lane 1 has 0 hits, expected 8
 
-Every failing path runs from a queue head register (``g_bank[*].u_queue.entries[0][*]``)
-through the slot look-up to ``slot_count`` of the same bank. On ECO 2's layout this path
-already had the partition's least slack, +0.046 ns. The queue head now also feeds the new
-entries' logic, so the same start cells drive more load, and repair, which may not size a
-start cell, puts inverter pairs into the path instead. The slowest stages are start cells
-with no larger size in the library (``sg13g2_nand3_1`` at 0.69 ns, ``sg13g2_nand4_1`` at
-0.46 ns, ``sg13g2_or4_1`` at 0.47 ns). Repair's estimates read these paths 0.2 to 0.3 ns
-better than the extracted wires (+0.013 ns against -0.180 ns after the first round).
+Repair
+------
 
-A wrapper around each placement and repair command showed where the start cells moved. In
-the first round alone, setup repair shifted at least 41 of them and design repair one, each
-by one or two sites to fit repair's own cells, although the start cells were held against
-sizing.
+Reads have a deadline, the end of the window, and a waiting hit has until its slot closes 16
+strobes later, so the read-out now goes ahead of the queue until a number of hits wait, and
+the queue is deeper to hold them. Variants were judged on the simulator without the cap, by
+failing seeds and by the largest queue count seen in a run:
 
-Changes
--------
+=================== ============ ================= ================== =====================
+Queue, write first  Mean 2.0,    Failing           Largest count,     Mean 2.6, others 1.0,
+                    seeds                          runs               14 seeds failing
+=================== ============ ================= ================== =====================
+4, from 2 (1.3)     40           12 (QUEUE_FULL)
+6, from 2           40           1 (seed 16 late)
+8, from 2           28           1 (seed 16 late)  4 in 22, 5 in 6
+8, from 3           28           0                 5 in 23, 6 in 5
+8, from 4           100          0                 5 in 8, 6 in 20    1 (late)
+                                                   of 28
+8, from 6                                                             2 (QUEUE_FULL)
+6, from 4           40           0                                    7 (6 QUEUE_FULL)
+6, from 3           120          0                 5 in 109, 6 in 11
+=================== ============ ================= ================== =====================
 
-The ECO stage (``flow/common/eco2.tcl``) takes three new settings. Each is off unless a level
-sets it, and ECO 2's partition rebuilds to the same final DEF (sha256 ``c5160dbb0a51b329``).
-ECO 3 sets all three in ``flow/bxa_lane/eco3.tcl``:
+A queue of eight writing from four had the most margin, but a functional ECO of it on
+release 1.3's partition added 50,992 um2 (66.31% utilization) and missed setup by 1.016 ns.
+ECO 3 takes a queue of six that writes from three, the smallest that passed: 164 more
+flops in the partition. In 11 of its 120 runs a queue was full for a cycle, and none lost
+a hit. A second crossing of words with two hits for one bank straight after a full one
+overflows it, so the specification states the rate for random arrivals.
 
-* ``eco_repair_locked``: start cells are locked through repair and stay locked when the
-  resized cells are legalized.
-* ``eco_upsize_slack``: from the second round on, the start cells on paths under 0.15 ns
-  are upsized on the previous round's extracted wires, where the larger cell fits at its
-  own origin beside the other start cells. New cells in its way are legalized afterwards.
-  A swap is kept only where its path gains and no other check gets worse.
-* ``eco_recover_area``: area recovery is off. The ECO adds about 30,000 um2, which no
-  downsizing in the fixed outline recovers, and the downsized cells and removed buffers
-  cost setup once routed.
+Testbench
+---------
 
-Two other settings were tried and dropped. A setup margin of 0.25 ns made repair take back
-its buffering under its area price (-0.847 ns on the estimates). A higher area price
-(``set_opt_config -area_per_period 10``) doubled the buffers and read -0.339 ns after the
-first round. Routed repair on the extracted wires read the layout at +0.143 ns, against
--0.056 ns by the stage's own timing, and repaired only hold.
+The cap is gone from the random generator, ``random_rate_checks`` draws from a seed of its
+own, and the listed runs check the new queue. Each change fails on release 1.3's RTL and
+passes on ECO 3's:
 
-Results
--------
+============== ================================================ ==========================
+Run            First failing lines on release 1.3               Time, before and after
+============== ================================================ ==========================
+workload       ``event 3949: lane 0 has 6 hits, expected 7``,   1.6 s, 6.8 s
+               ``random_rate: lane 0 QUEUE_FULL rose by 1``
+overload       ``event 1530: lane 0 has 5 hits, expected 6``,   10.4 s, 9.9 s
+               ``random_rate: lane 0 QUEUE_FULL rose by 1``
+late_lane      ``event 3036: lane 0 has 7 hits, expected 8``    12.7 s, 13.1 s
+               (eight hits as four words, every twelfth
+               crossing)
+calibration    ``lane 0 QUEUE_FULL 6, expected 2``              9.2 s, 8.7 s
+random_rate    14 of 40 seeds (2 to 41, 16 stretches) fail      about 21.5 s at 16
+============== ================================================ ==========================
 
-==================================== ========= ======== ======= ===== =====
-Layout                               Setup ns  Util.    Resized Moved Nets
-==================================== ========= ======== ======= ===== =====
-ECO 2 settings                       -0.185    64.899%  77      59    5,926
-Locked, no recovery, first round     -0.405
-Upsizing where free sites allow      -0.056    64.967%  140     0     5,971
-Upsizing beside start cells          -0.042    64.946%  158     0     5,936
-==================================== ========= ======== ======= ===== =====
+Times are the Verilator build, four runs side by side. The late half of ``link_follow``
+needed a fourth frame (three frames of seven hits and one of four), because with the new
+grant its record came exactly at the window's end. The sign-off command's bench check passed
+at both levels (17 of 17 and 20 of 20 items). ``workload`` now runs 23,152 cycles against
+5,520, so its activity for power includes the random stretches.
 
-Setup is the stage's own figure in func mode at the slow corner. The upsizing rows hold the
-start cells locked and leave area recovery off.
+Partition layout
+----------------
 
-The final layout, by the stage's own timing:
+A functional ECO on release 1.3's routed partition came first, by ECO 2's scripts. It needed
+start cells locked through repair and in-place upsizing to end at -0.042 ns on the stages'
+extraction (+0.013 ns at sign-off), and a routed repair stage then gave +0.067 ns. Its
+views carried the -0.042 ns path to the top as the minimum period of ``clk_core``, which
+the top failed by 0.042 ns. The sign-off command's equivalence check then failed:
 
-============== ============= =========
-Mode, corner   Setup ns      Hold ns
-============== ============= =========
-func, slow     -0.042        +0.332
-func, fast     +1.702        +0.106
-shift, slow    +0.690        +0.284
-shift, fast    +3.299        +0.106
-============== ============= =========
+.. code-block:: text
 
-Three ends of bank 0 still miss setup at the slow corner (``slot_count[12][1]`` at
--0.042 ns, ``slot_dropped[19]`` at -0.038 ns and ``slot_count[12][3]`` at -0.028 ns, TNS
--0.108 ns). There are no slew
-or fanout violations and the 186 capacitance items of the start, no antenna violation, and
-the LEF is byte-identical to release 1.1's. Utilization goes from 62.957% to 64.946%
-(+30,268 um2): 4,029 cells added, 1,697 removed, 158 resized in place, none moved, and
-5,936 nets rerouted. Note that the stage's area report names the 158 upsized cells
-"downsized".
+   FAIL  equiv        5 of 6 items passed
+         fail registers: 256 of 5944 registers' next states differ from the synthesised netlist:
+         g_bank[0].u_slot_bank.slot_count[0][0], ... and 251 more
+
+The cone patch finds changed registers, and nets that the layout already has, by signatures
+from random values. The new grant changes a slot's count or drop flag only when the queue
+head's slot, an open tag of seven bits and a queue count meet, which random values rarely
+give, so most of those registers, and inner nets with the old grant, matched by signature.
+Taking every slot bank and queue endpoint as changed still reused such nets (the same 256
+registers failed), 16.7 million patterns still left ten drop flags on their old nets, and allowing
+only structural matches made the patch 10,194 gates (103,715 um2). The scripts of that
+route stay in the tree and run at commit d9a6b2d.
+
+The partition is therefore laid out again from the ECO 3 netlist by the released stages, as
+the top was in ECO 2. Three changes to those stages let it do so without changing release
+1.1's layout, which rebuilt to the same final DEF (sha256 19dd72f12179ea25):
+
+* The floorplan takes the signal pins of release 1.1's views where ``PIN_LEF`` names them.
+  The LEF then equals release 1.1's but for the pins' antenna figures.
+* The shift clock balance finds the rx test clock mux behind a root buffer of the tree, and
+  adds a delay cell ahead of it only while a whole cell fits in the gap. Here the gap was
+  0.313 ns against a 0.58 ns cell, and the cell left the rx tree 0.484 ns late after routing,
+  which the routed trim cannot mend.
+* The routed trim leaves an rx tree later than the core tree by less than its smallest delay
+  cell (0.121 ns here), since no trim brings the two closer.
+
+========================= =========== =========== =========== ===========
+Stages' timing (ns)       func slow   func fast   shift slow  shift fast
+========================= =========== =========== =========== ===========
+Setup                     +0.026      +1.760      +0.651      +3.265
+Hold                      +0.278      +0.102      +0.278      +0.097
+========================= =========== =========== =========== ===========
+
+Top
+---
+
+The top keeps release 1.3's finished layout. With the new partition's views its record FIFOs
+missed setup by 0.009 ns at sign-off from ``u_lane1/slot_data[28]``, whose clock to output
+is 0.085 ns later in the new views. A repair stage on the extracted routes
+(``flow/bxa_top/eco3_finish.tcl``) sizes cells on those paths, routes the changes and fills
+the rows again. The routed repair with its own extraction was tried first and counted the
+event SRAMs' read paths, which it cannot mend, as the worst. Three rounds ended at:
+
+.. code-block:: text
+
+   finish: round 1, func setup wns -0.283 ns, hold wns 0.126 ns
+   finish: round 2, func setup wns -0.015 ns, hold wns 0.125 ns
+   finish: round 3, func setup wns 0.065 ns, hold wns 0.125 ns
+
+The sign-off command's layout checks of the top (placement, grid, antenna, parasitics,
+electrical, corners, slack, routing and macros) passed on this layout.
 
 Sign-off
 --------
 
-The quick sign-off checks of ``bxa_lane_eco3`` (placement, macros, grid, routing, antenna,
-parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, frozen,
-structure and size) passed all 16 in 229 s. Sign-off's own extraction reads setup better
-than the stage's:
+Full sign-off runs of ``bxa_lane_eco3`` and ``bxa_top_eco3`` were started on this build.
+Their results are below once they end.
+
+Own scripts on release 1.3
+--------------------------
+
+``make own-checks-eco2`` ran again on release 1.3's sign-off layouts and parasitics at commit
+978ded3, for the README's table. Every script passed:
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 62 s
-   PASS  slack        39 of 39 items passed, 144 s
-   figures: ... setup_slack_ns=0.012738 hold_slack_ns=0.10328 ...
-   SIGNOFF PARTIAL bxa_lane_eco3 (not signed off): 16 passed
+   targets-bxa_lane-func: clock_skew_partition.clk_core   0.347 ns  at most 0.5   PASS
+   targets-bxa_lane-func: utilization_partition           62.957 %  within 61.0 to 63.0  PASS
+   targets-bxa_top-func: channel_width.u_lane0_u_lane1    49.920 um at most 50.0  PASS
+   flat-timing-func-slow: clock_skew_block                0.641 ns  at most 0.8   PASS
+   flat-timing-func-slow: clock_latency_core              2.624 ns  at most 5.1   PASS
+   flat-timing-func-slow: clock_latency_rx.rx0_clk        1.150 ns  at most 2.7   PASS
+   flat-timing-shift-fast: flat_hold.shift_fast           0.105 ns  at least 0.0  PASS
+   latency: measured lane 0 during drift: 547 hits, 16.00 to 17.00 cycles, ok
+   check_floorplan: port-strip   PASS  0 of 264 strip ports without a buffer beneath their pin
 
-============== ============= =========
-Mode, corner   Setup ns      Hold ns
-============== ============= =========
-func, slow     +0.013        +0.322
-func, fast     +1.694        +0.103
-shift, slow    +0.694        +0.269
-shift, fast    +3.299        +0.103
-============== ============= =========
+The negative cases were not run again.
 
 Open
 ----
 
-* Setup misses by 0.042 ns by the stage's own timing and meets by only 0.013 ns at
-  sign-off, short of the 0.03 ns aim. The new layout of the partition from the ECO 3 netlist by the
-  released stages was not tried in this run. It first needs ``cts_post.tcl`` to find the
-  test clock mux on ``rx_clk`` in the new netlist.
-* The other sign-off checks (equivalence, bench, LVS, DRC, IR, power, crossings and the
-  rest) were not run on this layout.
+* Release 1.4 is not signed off. No ``make signoff-eco3`` from a clean clone has been run.
+* The partition's routed utilization is 64.201% against 62% within one point, listed in
+  ``signoff/pending``.
+* ECO 3's checks are not in ``make ci`` yet, and its hand-off views, pictures and the own
+  scripts on its layouts were not run.
+* Mutant 10 of release 1.3's top draw, in a write queue's no-pop branch, was argued
+  unreachable and not proved. The queue is now another, and the draw of release 1.4 is not
+  known until its sign-off runs end.
