@@ -70,3 +70,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 035,2026-12-25,bxa_top,finish,0.060,0.000,0.127,,0,8057039
 035,2026-12-25,bxa_top,slack,0.074,0.000,0.119,,,8057039
 036,2026-12-26,bxa_lane,eco3,-0.042,-0.108,0.106,,0,1563831
+036,2026-12-26,bxa_lane,final,0.026,0.000,0.097,,0,1563831
+036,2026-12-26,bxa_top,finish,0.065,0.000,0.125,,0,8057039
