@@ -152,8 +152,49 @@ electrical, corners, slack, routing and macros) passed on this layout.
 Sign-off
 --------
 
-Full sign-off runs of ``bxa_lane_eco3`` and ``bxa_top_eco3`` were started on this build.
-Their results are below once they end.
+The full sign-off run of ``bxa_lane_eco3`` (``--record``, four jobs beside a CI dry run)
+passed in 87 minutes:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... power_mw=51.936 period_ns=6.237 setup_slack_ns=0.070846 hold_slack_ns=0.094303
+   SIGNOFF PASS bxa_lane_eco3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+============================== ================== ==================
+Figure                         Release 1.3 (034)  Release 1.4
+============================== ================== ==================
+Setup slack                    +0.059 ns          +0.071 ns
+Hold slack                     +0.104 ns          +0.094 ns
+Power (workload)               48.30 mW           51.94 mW
+Static IR drop, VDD            0.027%             0.026%
+Mutants, all                   30 of 30           29 of 30
+Mutants, control               19 of 20           19 of 20
+Line and branch coverage       99.41%, 98.51%     99.41%, 98.51%
+Routed utilization             62.957%            64.201%
+============================== ================== ==================
+
+The power rises with the workload run, which now ends with four random stretches, as well
+as with the partition's cells. The survivors are a lost reset of ``u_regs.request`` in
+``bxa_lane_regs`` (all draw) and cal_access 51 (control draw, argued unreachable in run
+032); the first is not examined yet. The top's run was started beside the partition's and stopped,
+because its DRC and LVS checks read the partition's verdict and found none:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed
+           error run: macro.report: there is no file build/signoff/bxa_lane_eco3/report.json
+
+Its layout checks had passed in a partial run on this layout (placement, grid, antenna,
+parasitics, electrical, corners, slack, clocks, routing and macros, setup +0.075 ns and hold
++0.117 ns), and the stopped run had passed lock, design, size, structure, crossings and
+antenna. The kit's antenna deck, made stricter, found no violation in the top's GDS:
+
+.. code-block:: text
+
+   antenna_strict: 0 violations in build/bxa_top_eco3/final/final.gds
 
 Own scripts on release 1.3
 --------------------------
@@ -178,11 +219,12 @@ The negative cases were not run again.
 Open
 ----
 
-* Release 1.4 is not signed off. No ``make signoff-eco3`` from a clean clone has been run.
+* Release 1.4 is not signed off. The top's full sign-off run was not completed, and no
+  ``make signoff-eco3`` from a clean clone has been run.
 * The partition's routed utilization is 64.201% against 62% within one point, listed in
   ``signoff/pending``.
 * ECO 3's checks are not in ``make ci`` yet, and its hand-off views, pictures and the own
   scripts on its layouts were not run.
-* Mutant 10 of release 1.3's top draw, in a write queue's no-pop branch, was argued
-  unreachable and not proved. The queue is now another, and the draw of release 1.4 is not
-  known until its sign-off runs end.
+* The partition's draw leaves a lost reset of ``u_regs.request`` uncaught, not examined
+  yet. Mutant 10 of release 1.3's top draw, in the queue's no-pop branch, was argued
+  unreachable and not proved. The top's draw of release 1.4 was not run.

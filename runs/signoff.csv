@@ -107,6 +107,42 @@ bxa_lane_eco2,setup_slack_ns,0.058949
 bxa_lane_eco2,synth_cells,28902
 bxa_lane_eco2,timed_endpoints,28196
 bxa_lane_eco2,wire_length_um,2.21081e+06
+bxa_lane_eco3,bench_cycles,23152
+bxa_lane_eco3,bench_hits_lost,0
+bxa_lane_eco3,bench_hits_per_bank_cycle,0.25
+bxa_lane_eco3,bench_skew_lane0_lost,0
+bxa_lane_eco3,bench_skew_lane0_moves,1
+bxa_lane_eco3,bench_skew_lane0_repeated,0
+bxa_lane_eco3,bench_skew_lane0_words_in,1467
+bxa_lane_eco3,bench_skew_lane0_words_out,1467
+bxa_lane_eco3,bench_skew_lane1_lost,0
+bxa_lane_eco3,bench_skew_lane1_moves,1
+bxa_lane_eco3,bench_skew_lane1_repeated,0
+bxa_lane_eco3,bench_skew_lane1_words_in,1458
+bxa_lane_eco3,bench_skew_lane1_words_out,1458
+bxa_lane_eco3,bench_skew_lane2_lost,0
+bxa_lane_eco3,bench_skew_lane2_moves,1
+bxa_lane_eco3,bench_skew_lane2_repeated,0
+bxa_lane_eco3,bench_skew_lane2_words_in,1482
+bxa_lane_eco3,bench_skew_lane2_words_out,1482
+bxa_lane_eco3,bench_skew_lane3_lost,0
+bxa_lane_eco3,bench_skew_lane3_moves,1
+bxa_lane_eco3,bench_skew_lane3_repeated,0
+bxa_lane_eco3,bench_skew_lane3_words_in,1470
+bxa_lane_eco3,bench_skew_lane3_words_out,1470
+bxa_lane_eco3,cell_area_um2,649261
+bxa_lane_eco3,core_area_um2,1.52229e+06
+bxa_lane_eco3,die_area_um2,1.56383e+06
+bxa_lane_eco3,excepted_endpoints,4456
+bxa_lane_eco3,exceptions,20
+bxa_lane_eco3,hold_slack_ns,0.094303
+bxa_lane_eco3,max_delays_ns,5
+bxa_lane_eco3,period_ns,6.237
+bxa_lane_eco3,power_mw,51.9363
+bxa_lane_eco3,setup_slack_ns,0.070846
+bxa_lane_eco3,synth_cells,30215
+bxa_lane_eco3,timed_endpoints,28852
+bxa_lane_eco3,wire_length_um,2.22003e+06
 bxa_top,bench_cycles,5408
 bxa_top,bench_hits_lost,0
 bxa_top,bench_hits_per_bank_cycle,0.25
