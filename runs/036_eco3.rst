@@ -190,11 +190,33 @@ because its DRC and LVS checks read the partition's verdict and found none:
 Its layout checks had passed in a partial run on this layout (placement, grid, antenna,
 parasitics, electrical, corners, slack, clocks, routing and macros, setup +0.075 ns and hold
 +0.117 ns), and the stopped run had passed lock, design, size, structure, crossings and
-antenna. The kit's antenna deck, made stricter, found no violation in the top's GDS:
+antenna. Once the partition's verdict was written, a partial run passed the rest that read
+it:
+
+.. code-block:: text
+
+   PASS  macros       11 of 11 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+
+A last partial run passed equivalence (6 of 6 items), rtl, sdc, constrained and exceptions.
+The top's bench, coverage, mutants, gate simulation, power and IR checks were not run on
+release 1.4. The kit's antenna deck, made stricter, found no violation in the top's GDS:
 
 .. code-block:: text
 
    antenna_strict: 0 violations in build/bxa_top_eco3/final/final.gds
+
+CI
+--
+
+A CI dry run of commit c122a53 from a clean clone with an empty ``HOME`` passed (exit status
+0) in 89 minutes, beside the sign-off runs above, against the aim of 30 minutes. ECO 3's
+checks are not in ``make ci``. The later commits change the partition's floorplan, which
+takes pins from a LEF only where ``PIN_LEF`` names one, and the routed shift clock trim, and
+release 1.1's partition rebuilt with both to the same final DEF, so the dry run's layouts
+stand.
 
 Own scripts on release 1.3
 --------------------------
