@@ -215,8 +215,9 @@ A CI dry run of commit c122a53 from a clean clone with an empty ``HOME`` passed 
 0) in 89 minutes, beside the sign-off runs above, against the aim of 30 minutes. ECO 3's
 checks are not in ``make ci``. The later commits change the partition's floorplan, which
 takes pins from a LEF only where ``PIN_LEF`` names one, and the routed shift clock trim, and
-release 1.1's partition rebuilt with both to the same final DEF, so the dry run's layouts
-stand.
+release 1.1's partition rebuilt with both to the same final DEF. A second dry run, of
+commit 30d9696 with those changes, passed in 89 minutes. The later commits change records
+and documents only.
 
 Own scripts on release 1.3
 --------------------------
