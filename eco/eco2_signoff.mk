@@ -73,10 +73,10 @@ antenna-strict-negative-eco2: $(ECO2_OUT)/antenna_negative/unrepaired.gds
 .PHONY: antenna-strict-eco2 antenna-strict-negative-eco2
 .PHONY: release-bxa_lane_eco2 release-bxa_top_eco2 signoff-eco2
 
-# Continuous integration of ECO 2: function checks of both levels on the twice-patched copy, the
-# partition's ECO and the top's new layout through routing with equivalence and the layout
-# checks, the frozen comparison of the partition, and the top's early sign-off and floorplan check
-ci: ci-eco2
+# Checks of ECO 2 for continuous integration: function checks of both levels on the
+# twice-patched copy, the partition's ECO and the top's new layout through routing with
+# equivalence and the layout checks, the frozen comparison of the partition, and the top's
+# early sign-off and floorplan check. make ci runs those of ECO 3, the current release.
 
 ci-eco2: ci-eco2-function ci-eco2-bxa_lane ci-eco2-bxa_top
 

@@ -32,17 +32,20 @@ own-negative-eco3: eco3-src
 # Full sign-off runs of the ECO 3 configurations. The top's runs read the partition's verdict,
 # so signoff-eco3 runs them after the partition's, in a make call of their own, and they do
 # not name the partition's run as a prerequisite.
+# Jobs of each sign-off run, pinned so that a run repeats; signoff-eco3 runs two side by side
+SIGNOFF_JOBS ?= 4
+
 signoff-bxa_lane_eco3: eco3-bxa_lane
-	signoff run signoff/bxa_lane_eco3.toml -j 4 --out $(SIGNOFF_DIR)/bxa_lane_eco3
+	signoff run signoff/bxa_lane_eco3.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_lane_eco3
 
 signoff-bxa_top_eco3: eco3-bxa_top
-	signoff run signoff/bxa_top_eco3.toml -j 4 --out $(SIGNOFF_DIR)/bxa_top_eco3
+	signoff run signoff/bxa_top_eco3.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_top_eco3
 
 release-bxa_lane_eco3: eco3-bxa_lane
-	signoff run signoff/bxa_lane_eco3.toml --release -j 4 --out $(SIGNOFF_DIR)/bxa_lane_eco3.release
+	signoff run signoff/bxa_lane_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_lane_eco3.release
 
 release-bxa_top_eco3: eco3-bxa_top
-	signoff run signoff/bxa_top_eco3.toml --release -j 4 --out $(SIGNOFF_DIR)/bxa_top_eco3.release
+	signoff run signoff/bxa_top_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_top_eco3.release
 
 # Release 1.1's layouts from a clean checkout, ECO 1, ECO 2 and ECO 3 at both levels, both
 # ECO 3 sign-off runs and their release bars, then the own scripts and their negative cases on
@@ -73,10 +76,10 @@ antenna-strict-negative-eco3: $(ECO3_OUT)/antenna_negative/unrepaired.gds
 .PHONY: antenna-strict-eco3 antenna-strict-negative-eco3
 .PHONY: release-bxa_lane_eco3 release-bxa_top_eco3 signoff-eco3
 
-# Checks of ECO 3 for continuous integration: function checks of both levels on the patched
-# copy, the partition's layout with equivalence, the layout checks and the frozen comparison,
-# and the top with its early sign-off and floorplan check. They join make ci once ECO 3's
-# layouts pass equivalence.
+# Continuous integration of ECO 3, the current release: function checks of both levels on the
+# patched copy, the partition's new layout and the top's repaired layout through routing with
+# equivalence and the layout checks, and the top's early sign-off and floorplan check
+ci: ci-eco3
 
 ci-eco3: ci-eco3-function ci-eco3-bxa_lane ci-eco3-bxa_top
 
