@@ -35,8 +35,10 @@ own-negative-eco3: eco3-src
 # Jobs of each sign-off run, pinned so that a run repeats; signoff-eco3 runs two side by side
 SIGNOFF_JOBS ?= 4
 
-# Write the runs' figures to runs/signoff.csv with SIGNOFF_RECORD=--record, in the first runs of
-# a configuration that has no rows there yet; later runs compare their figures with those rows
+# Write a plain run's figures to runs/signoff.csv with SIGNOFF_RECORD=--record, in the first run
+# of a configuration that has no rows there yet. The release runs and later plain runs compare
+# their figures with the committed rows, so a recording run goes alone, and its rows are
+# committed before the release run.
 SIGNOFF_RECORD ?=
 
 signoff-bxa_lane_eco3: eco3-bxa_lane
@@ -46,10 +48,10 @@ signoff-bxa_top_eco3: eco3-bxa_top
 	signoff run signoff/bxa_top_eco3.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_top_eco3
 
 release-bxa_lane_eco3: eco3-bxa_lane
-	signoff run signoff/bxa_lane_eco3.toml --release $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_lane_eco3.release
+	signoff run signoff/bxa_lane_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_lane_eco3.release
 
 release-bxa_top_eco3: eco3-bxa_top
-	signoff run signoff/bxa_top_eco3.toml --release $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_top_eco3.release
+	signoff run signoff/bxa_top_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_top_eco3.release
 
 # Release 1.1's layouts from a clean checkout, ECO 1, ECO 2 and ECO 3 at both levels, both
 # ECO 3 sign-off runs and their release bars, then the own scripts and their negative cases on
