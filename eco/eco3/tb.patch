@@ -1,3 +1,96 @@
+diff --git a/tb/bxa_tb_breaks.svh b/tb/bxa_tb_breaks.svh
+index 86add26..7b9df67 100644
+--- a/tb/bxa_tb_breaks.svh
++++ b/tb/bxa_tb_breaks.svh
+@@ -357,6 +357,68 @@
+     if (!value[0]) report_error($sformatf("lane %0d: STATE %h, aligner not locked again after three headers in sequence", lane, value));
+   endtask
+ 
++  // Break a locked lane for several words between two of its headers
++  // Each break starts at the first hit word of a frame and ends with that frame's last word,
++  // so no header is lost. The next header continues the numbering, so the aligner must lock
++  // again at once and keep every hit of the frames behind it.
++  task automatic relock_checks(int lane);
++    int words [3] = '{3, 2, 3};
++    int fillers [3] = '{0, 2, 5};
++    int broken [3];
++    int losses_before, unlocked_before;
++    bit [31:0] losses_mark, unlocked_mark, value;
++    cycle_limit += 4 * 160;
++
++    // Quiet the lane and follow its aligner
++    lane_count[lane] = 0;
++    wait_crossings(int'($ceil(lane_skew[lane])) + 10);
++    lane_skew[lane] = 1.0;
++    plain_calibration(lane);
++    aligner_locked[lane] = 1'b1;
++    aligner_primed[lane] = 1'b0;
++    aligner_followed[lane] = 1'b1;
++    break_traffic[lane] = 1'b1;
++    break_least[lane] = 1;
++    $display("bench: lane %0d relock checks, up to three hit words a crossing, fields unique, from crossing %0d", lane, crossing + 1);
++    wait_crossings(12);
++
++    // Lose the hit words of one frame, 3 to 8 words with fillers
++    foreach (words[i]) begin
++      losses_before = losses_expected[lane];
++      unlocked_before = unlocked_expected[lane];
++      lane_read(lane, LANE_LOCK_LOSSES, losses_mark);
++      lane_read(lane, LANE_UNLOCKED_HITS, unlocked_mark);
++      lose_words(lane, words[i], 1, words[i] + fillers[i], fillers[i]);
++      broken[i] = crossing;
++      wait_crossings(12);
++      lane_read(lane, LANE_LOCK_LOSSES, value);
++      $display("bench: lane %0d break of %0d words without a header: LOCK_LOSSES rose by %0d, expected %0d", lane, words[i] + fillers[i], value - losses_mark, losses_expected[lane] - losses_before);
++      if (losses_expected[lane] - losses_before != 1) report_error($sformatf("lane %0d: the break of crossing %0d was not seen at the pins as one loss of lock", lane, crossing_number[broken[i]]));
++      if (int'(value - losses_mark) != 1) report_error($sformatf("lane %0d: LOCK_LOSSES rose by %0d at a break of %0d words in the frame of crossing %0d, expected 1", lane, value - losses_mark, words[i] + fillers[i], crossing_number[broken[i]]));
++      lane_read(lane, LANE_UNLOCKED_HITS, value);
++      if (unlocked_expected[lane] != unlocked_before) report_error($sformatf("lane %0d: hits of crossing %0d reached the pins before the next header", lane, crossing_number[broken[i]]));
++      if (value != unlocked_mark) report_error($sformatf("lane %0d: UNLOCKED_HITS rose by %0d after a break of %0d words that lost no header, expected 0", lane, value - unlocked_mark, words[i] + fillers[i]));
++      lane_read(lane, LANE_STATE, value);
++      if (!value[0]) report_error($sformatf("lane %0d: STATE %h, aligner not locked 12 crossings after the break", lane, value));
++    end
++    aligner_followed[lane] = 1'b0;
++    break_least[lane] = 0;
++    break_traffic[lane] = 1'b0;
++    lane_count[lane] = -1;
++    wait_crossings(24);
++
++    // Check that the three frames after each break reached their own records in full
++    foreach (broken[i]) begin
++      for (int k = broken[i] + 1; k <= broken[i] + 3; k++) begin
++        int key = k * LANES + lane;
++        Slot slot = slot_of(k, lane);
++        if (!event_late.exists(key)) report_error($sformatf("lane %0d: no event for crossing %0d after the break", lane, crossing_number[k]));
++        else if (event_late[key] || event_hits[key] != slot.hits.size()) report_error($sformatf("event %0d: lane %0d late %0d with %0d hits after a break without a header, %0d sent", crossing_number[k], lane, event_late[key], event_hits[key], slot.hits.size()));
++        else $display("bench: event %0d carries all %0d hits of lane %0d after the break", crossing_number[k], event_hits[key], lane);
++      end
++    end
++  endtask
++
+   task automatic run_lane_break();
+     bring_up();
+     start_traffic();
+diff --git a/tb/bxa_tb_checker.svh b/tb/bxa_tb_checker.svh
+index 107cc25..ac9d9fe 100644
+--- a/tb/bxa_tb_checker.svh
++++ b/tb/bxa_tb_checker.svh
+@@ -117,6 +117,7 @@
+   int lost_in_dropped [LANES] = '{0, 0, 0, 0};
+   int flagged_events [LANES] = '{0, 0, 0, 0};
+   bit event_late [int];
++  bit event_overload [int];
+   bit [3:0] late_by_number [int];
+   bit event_flagged [int];
+   int event_hits [int];
+@@ -221,6 +222,7 @@
+       return;
+     end
+     event_seen[k] = 1'b1;
++    event_overload[k] = overload;
+     if (crossing - k > event_lag_most) event_lag_most = crossing - k;
+     if (last_event[queue] >= 0 && k <= last_event[queue]) report_error($sformatf("up%0d event %0d after event %0d, out of crossing order", queue, number, crossing_number[last_event[queue]]));
+     missing = 0;
 diff --git a/tb/bxa_tb_model.svh b/tb/bxa_tb_model.svh
 index 7bca147..16a2ae4 100644
 --- a/tb/bxa_tb_model.svh
@@ -35,7 +128,7 @@ index 7bca147..16a2ae4 100644
          chosen.push_back(pick_hit(lane, bank, half));
        end
 diff --git a/tb/bxa_tb_runs.svh b/tb/bxa_tb_runs.svh
-index be5b14e..e33ce62 100644
+index be5b14e..6f6bc02 100644
 --- a/tb/bxa_tb_runs.svh
 +++ b/tb/bxa_tb_runs.svh
 @@ -353,6 +353,10 @@
@@ -59,7 +152,15 @@ index be5b14e..e33ce62 100644
    endtask
  
    // Drift every lane clock a full period
-@@ -850,6 +857,7 @@
+@@ -699,6 +706,7 @@
+     rx_reset(2);
+     rx_reset_again(3);
+     lane_break_checks(0);
++    relock_checks(3);
+     core_reset_records(1);
+   endtask
+ 
+@@ -850,6 +858,7 @@
      // Check that long records and bank bursts make no record late
      link_follow_checks(1);
      bank_burst_checks(8);
@@ -67,7 +168,7 @@ index be5b14e..e33ce62 100644
  
      // Check full write queues and read-outs queued in one bank
      queue_depth_checks(2);
-@@ -864,6 +872,10 @@
+@@ -864,6 +873,10 @@
    task automatic run_overload();
      int surplus;
      int length;
@@ -78,7 +179,7 @@ index be5b14e..e33ce62 100644
      for (int lane = 0; lane < LANES; lane++) begin
        lane_rate[lane] = 0.15;
        lane_skew[lane] = 0.5 + real'(random_below(350)) / 100.0;
-@@ -874,7 +886,7 @@
+@@ -874,13 +887,14 @@
      // Fill the window table, then load the queues just below the aggregate rate
      window_table_checks(24);
      window_limit_checks(1);
@@ -87,7 +188,14 @@ index be5b14e..e33ce62 100644
  
      default_mode = MODE_LOOSE;
      overload_allowed = 1'b1;
-@@ -1023,26 +1035,32 @@
+     records_may_be_late = 1'b1;
+     top_late_allowed = 1'b1;
+     drain_crossings = 160;
++    lost_window_checks();
+     reg_write(REG_EVENTS0, 32'h0);
+     events_counted[0] = 0;
+     reg_write(REG_EVENTS0 + 16'd1, 32'h0);
+@@ -1023,26 +1037,32 @@
      for (int lane = 0; lane < LANES; lane++) lane_count[lane] = -1;
    endtask
  
@@ -132,7 +240,7 @@ index be5b14e..e33ce62 100644
    endtask
  
 diff --git a/tb/bxa_tb_windows.svh b/tb/bxa_tb_windows.svh
-index f9a9f69..9359643 100644
+index f9a9f69..f65cb95 100644
 --- a/tb/bxa_tb_windows.svh
 +++ b/tb/bxa_tb_windows.svh
 @@ -125,9 +125,10 @@
@@ -239,7 +347,100 @@ index f9a9f69..9359643 100644
      for (int stretch = 0; stretch < stretches; stretch++) begin
        int full_lane = stretch % LANES;
        for (int lane = 0; lane < LANES; lane++) begin
-@@ -369,6 +382,7 @@
+@@ -338,6 +351,92 @@
+     resume_lanes();
+   endtask
+ 
++  // Lose windows at a full window table and check which events carry overload
++  // Crossings of 53 hits in every other crossing keep one engine busy long after each window
++  // ends, so the table of sixteen fills and windows that open then are dropped. Each dropped
++  // window flags the next event of its own queue in crossing order. The events of the windows
++  // already in the table come earlier in that queue and must not carry the flag. The burst
++  // grows, and last becomes 64 hits, until a window is lost. Seven bursts end before the
++  // first heavy slot closes, so writes and read-outs never meet in a bank.
++  task automatic lost_window_checks();
++    int bursts [4] = '{3, 5, 7, 7};
++    int splits [2][LANES][2] = '{'{'{7, 7}, '{7, 6}, '{7, 6}, '{7, 6}}, '{'{8, 8}, '{8, 8}, '{8, 8}, '{8, 8}}};
++    int first, last, lost, flagged, in_table, split;
++    int index [LANES];
++    bit in_table_seen [int];
++    bit [31:0] late_before [LANES];
++    bit [31:0] dropped_before [2];
++    bit [31:0] value;
++    lost = 0;
++    cycle_limit += 4 * 4 * 130;
++    foreach (bursts[attempt]) begin
++      quiet_lanes();
++      for (int queue = 0; queue < 2; queue++) reg_read(REG_DROPPED0 + 16'(queue), dropped_before[queue]);
++      for (int lane = 0; lane < LANES; lane++) reg_read(REG_LATE0 + 16'(lane), late_before[lane]);
++      for (int lane = 0; lane < LANES; lane++) index[lane] = add_disturbance(lane, crossing - 16, MAX_CROSSINGS - 1, MODE_SUBSET);
++      first = crossing + 1;
++      split = (attempt < 3) ? 0 : 1;
++      $display("bench: lost windows, %0d hits in every other crossing, %0d times from crossing %0d", split ? 64 : 53, bursts[attempt], first);
++
++      // Send the heavy crossings, lanes rotated
++      for (int step = 0; step < 2 * bursts[attempt]; step++) begin
++        if (step % 2 == 0) begin
++          for (int position = 0; position < LANES; position++) limit_record((position + step / 2) % LANES, splits[split][position][0], splits[split][position][1]);
++        end
++        @(strobe_edge);
++      end
++      last = crossing;
++      wait_crossings(70);
++      for (int lane = 0; lane < LANES; lane++) end_disturbance(index[lane], last + 4);
++      for (int queue = 0; queue < 2; queue++) begin
++        reg_read(REG_DROPPED0 + 16'(queue), value);
++        lost += int'(value - dropped_before[queue]);
++        $display("bench: lost windows, DROPPED%0d rose by %0d", queue, value - dropped_before[queue]);
++      end
++      for (int lane = 0; lane < LANES; lane++) begin
++        reg_read(REG_LATE0 + 16'(lane), value);
++        $display("bench: lost windows, LATE%0d rose by %0d", lane, value - late_before[lane]);
++      end
++      if (lost > 0) break;
++    end
++    resume_lanes();
++    if (lost == 0) begin
++      report_error("lost windows: no window was dropped, so the overload bit of a lost window went unchecked");
++      return;
++    end
++
++    // Walk each queue in crossing order and match overload to the events missing before it
++    flagged = 0;
++    in_table = 0;
++    for (int queue = 0; queue < 2; queue++) begin
++      int missing = 0;
++      for (int k = first; k <= crossing - 36; k++) begin
++        if ((crossing_number[k] & 1) != queue) continue;
++        if (!event_seen.exists(k)) begin
++          missing++;
++          continue;
++        end
++        if (event_overload[k] != (missing > 0)) report_error($sformatf("lost windows: up%0d event %0d has overload %0d, %0d events of its queue missing since the one before", queue, crossing_number[k], event_overload[k], missing));
++        if (missing > 0) flagged++;
++        missing = 0;
++      end
++    end
++
++    // Count the events that were still in the table when a window was lost
++    for (int k = first; k <= crossing - 36; k++) begin
++      if (event_seen.exists(k)) continue;
++      for (int older = k - 16; older < k; older += 2) begin
++        if (older >= first && event_seen.exists(older) && !in_table_seen.exists(older)) begin
++          in_table_seen[older] = 1'b1;
++          in_table++;
++        end
++      end
++    end
++    $display("bench: lost windows: %0d events dropped, %0d events flagged after them, %0d events of the same queues that were in the table at a loss", lost, flagged, in_table);
++    if (flagged == 0) report_error("lost windows: no event carried overload after the dropped windows");
++    if (in_table == 0) report_error("lost windows: no event of a window in the full table was seen");
++  endtask
++
+   task automatic run_window_table();
+     records_on_time = 1'b1;
+     bring_up();
+@@ -369,6 +468,7 @@
      bring_up();
      start_traffic();
      bank_burst_checks(8);
@@ -247,7 +448,7 @@ index f9a9f69..9359643 100644
    endtask
  
    task automatic run_random_rate();
-@@ -383,27 +397,32 @@
+@@ -383,27 +483,32 @@
      records_on_time = 1'b1;
      bring_up();
      start_traffic();
