@@ -247,7 +247,8 @@ Bits     Field               Meaning
 19:12    count               hit items in the event, 0 to 32 times ``BANKS``
 11:8     late                bit N: lane N had no record in the window
 7:4      flagged             bit N: lane N's record had a flag bit set, or lane N was in reset
-3        overload            events were dropped in this queue since the last written event
+3        overload            events of this queue were dropped between the
+                             previous event in crossing order and this one
 2:0      0
 ======== =================== ===================================================
 

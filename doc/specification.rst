@@ -7,8 +7,9 @@ block has two levels. The lane partition ``bxa_lane`` is hardened once and place
 times (``u_lane0`` to ``u_lane3``), and the top ``bxa_top`` holds the bunch counter, the
 register decode, the event builder and the two event queues.
 
-This document describes release 1.2, which is release 1.1 with ECO 1: a TOT threshold in
-each lane and a revision register at the top (section ECO 1).
+This document describes release 1.4: release 1.1 with ECO 1 (a TOT threshold in each lane
+and a revision register at the top), ECO 2 and ECO 3, which the sections of those names
+describe.
 
 The ports, word formats and registers, and the outcome of requests that meet on one
 resource, are given in *Maryport-BXA interface* and are not repeated here. Times are in
@@ -743,7 +744,13 @@ Run                         What it covers
                             ``STATUS`` to clear two to four cycles after its core field
                             when ``rst_n`` rises just after a core edge, and
                             ``reset_rx`` a flag on a record closed while the rx domain
-                            is held
+                            is held. In release 1.4, ``reset_rx`` also holds lane 3's
+                            ``rx_lock`` low three times, for 3, 4 and 8 words, each from
+                            the first hit word of a frame to its last word, so that no
+                            header is lost. Each break must count once in
+                            ``LOCK_LOSSES`` and not in ``UNLOCKED_HITS``, the aligner
+                            must read locked, and the three crossings after each break
+                            must deliver every hit in their own records
 ``lane_refused``            register accesses to a lane while its core domain is in
                             reset, entering it and leaving it, checking ``REFUSED``, and
                             calibration writes zero to three cycles after a core soft
@@ -775,7 +782,14 @@ Run                         What it covers
                             late or dropped
 ``overload``                more hits than the aggregate rate, then five hits per lane
                             and crossing, checking that whole events are dropped,
-                            counted and flagged
+                            counted and flagged. In release 1.4 it also sends crossings
+                            of 53 hits (14, 13, 13 and 13, lanes rotated) in every other
+                            crossing, three times, which fills the window table and
+                            loses windows, and more and larger ones until a window is
+                            lost. In each queue, taken in crossing order, an event must
+                            have ``overload`` set exactly when an event of that queue is
+                            missing since the one before it, so the events of windows
+                            already in the full table must not have it
 ``calibration``             calibration reads and writes during hits on the same SRAM,
                             carries to both neighbouring crossings, out-of-range hits
                             and pileup tagging, then the presets in a link stall of
