@@ -18,6 +18,7 @@ eco2_own_vars = TESTS_OUT=$(ECO2_OUT)/tests TARGETS_DIR=$(ECO2_OUT)/targets \
     FLAT_LANE_SPEF_$(corner)=$(SIGNOFF_DIR)/bxa_lane_eco2/parasitics/$(spef_corner_$(corner)).spef) \
   GRAY_TABLE=runs/gray_buses_eco2.rst \
   HANDOFF_DIR=$(ECO2_OUT)/handoff HANDOFF_LANE_VIEWS=$(B)/bxa_lane_eco2/abstract \
+  TARGETS_PARTITION_VIEWS=$(B)/bxa_lane_eco2/abstract \
   $(foreach level,bxa_lane bxa_top,HANDOFF_GDS_$(level)=$(B)/$(level)_eco2/final/final.gds \
     HANDOFF_DEF_$(level)=$(SIGNOFF_DIR)/$(level)_eco2/layout/final.def \
     HANDOFF_NETLIST_$(level)=$(SIGNOFF_DIR)/$(level)_eco2/layout/final.v \

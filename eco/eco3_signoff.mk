@@ -18,6 +18,7 @@ eco3_own_vars = TESTS_OUT=$(ECO3_OUT)/tests TARGETS_DIR=$(ECO3_OUT)/targets \
     FLAT_LANE_SPEF_$(corner)=$(SIGNOFF_DIR)/bxa_lane_eco3/parasitics/$(spef_corner_$(corner)).spef) \
   GRAY_TABLE=runs/gray_buses_eco3.rst \
   HANDOFF_DIR=$(ECO3_OUT)/handoff HANDOFF_LANE_VIEWS=$(B)/bxa_lane_eco3/abstract \
+  TARGETS_PARTITION_VIEWS=$(B)/bxa_lane_eco3/abstract \
   $(foreach level,bxa_lane bxa_top,HANDOFF_GDS_$(level)=$(B)/$(level)_eco3/final/final.gds \
     HANDOFF_DEF_$(level)=$(SIGNOFF_DIR)/$(level)_eco3/layout/final.def \
     HANDOFF_NETLIST_$(level)=$(SIGNOFF_DIR)/$(level)_eco3/layout/final.v \

@@ -37,7 +37,8 @@ define level_targets
 targets-$(1)-$(2):
 	@mkdir -p $$(TARGETS_DIR)
 	LEVEL=$(1) TARGETS_MODE=$(2) TARGETS_DIR=$$(TARGETS_DIR) TARGETS_DEF=$$(TARGETS_DEF_$(1)) \
-	  TARGETS_SPEF=$$(TARGETS_SPEF_$(1)) $$(PNR) flow/targets/level.tcl 2>&1 | tee $$(TARGETS_DIR)/$(1).$(2).log
+	  TARGETS_SPEF=$$(TARGETS_SPEF_$(1)) $$(if $$(TARGETS_PARTITION_VIEWS),PARTITION_VIEWS=$$(TARGETS_PARTITION_VIEWS)) \
+	  $$(PNR) flow/targets/level.tcl 2>&1 | tee $$(TARGETS_DIR)/$(1).$(2).log
 .PHONY: targets-$(1)-$(2)
 endef
 $(eval $(call level_targets,bxa_lane,func))
