@@ -191,3 +191,19 @@ bxa_top_eco2,setup_slack_ns,0.073873
 bxa_top_eco2,synth_cells,27205
 bxa_top_eco2,timed_endpoints,24075
 bxa_top_eco2,wire_length_um,3.87387e+06
+bxa_top_eco3,bench_cycles,23152
+bxa_top_eco3,bench_hits_lost,0
+bxa_top_eco3,bench_hits_per_bank_cycle,0.25
+bxa_top_eco3,cell_area_um2,643130
+bxa_top_eco3,core_area_um2,7.96884e+06
+bxa_top_eco3,die_area_um2,8.05704e+06
+bxa_top_eco3,excepted_endpoints,24
+bxa_top_eco3,exceptions,8
+bxa_top_eco3,hold_slack_ns,0.117464
+bxa_top_eco3,max_delays_ns,5
+bxa_top_eco3,period_ns,6.237
+bxa_top_eco3,power_mw,286.52
+bxa_top_eco3,setup_slack_ns,0.075485
+bxa_top_eco3,synth_cells,27205
+bxa_top_eco3,timed_endpoints,24075
+bxa_top_eco3,wire_length_um,3.87351e+06
