@@ -10,9 +10,11 @@ event builder, the register decode and the two event queues. The ports and regis
 specified in *Maryport-BXA interface* and the design in *Maryport-BXA specification*. This
 note gives what you need to place, clock, power and test the block on the chip.
 
-The figures below are from run 030, the release run, which built both levels from a clean
-checkout of commit 1dbb371 and ran the full sign-off of each. The last section lists the
-targets of the specification that the block still misses.
+The figures below are from run 030, the release run of release 1.1, which built both
+levels from a clean checkout of commit 1dbb371 and ran the full sign-off of each. The
+sections on releases 1.2 to 1.4 give what each later release changes, and release 1.4 is the
+current one. The last section lists the targets of the specification that the block still
+misses.
 
 Outline
 -------
@@ -406,14 +408,15 @@ Release 1.4
 -----------
 
 Release 1.4 is release 1.3 with ECO 3 (*Maryport-BXA specification*, section ECO 3), and it
-is not yet signed off. It adds no register and no port. Each lane holds its rate for random
-hits without release 1.3's condition on words that carry two hits for one bank, because each
-bank's write queue holds six hits and a slot read-out goes ahead of the queue while fewer
-than three hits wait. Fewer hits are then counted in ``QUEUE_FULL`` and fewer records in
-``LATE0`` to ``LATE3``. The partition is laid out again with release 1.1's pins, outline and
-obstructions, so only the antenna figures of its LEF pins change, and its GDS, netlist,
-parasitics and timing views are new. The top keeps release 1.3's layout with a timing
-repair. Its hand-off views (``make handoff-eco3``) have not been written yet.
+is signed off (run 037). It adds no register and no port. Each lane holds
+its rate for random hits without release 1.3's condition on words that carry two hits for
+one bank, because each bank's write queue holds six hits and a slot read-out goes ahead of
+the queue while fewer than three hits wait. Fewer hits are then counted in ``QUEUE_FULL``
+and fewer records in ``LATE0`` to ``LATE3``. The partition is laid out again with release
+1.1's pins, outline and obstructions, so only the antenna figures of its LEF pins change,
+and its GDS, netlist, parasitics and timing views are new. The top keeps release 1.3's
+layout with a timing repair. ``make handoff-eco3`` writes release 1.4's views into
+``build/eco3/handoff``.
 
 Limits and open items
 ---------------------
@@ -421,27 +424,25 @@ Limits and open items
 The design works within these stated limits:
 
 * Each lane sustains half a hit per core cycle at ``BANKS`` = 2, for random hits with up
-  to eight in a bank in one crossing. In release 1.3 that holds with at most one word a
-  crossing that carries two hits for one bank, since several such words in close
-  succession can overflow that bank's write queue. Release 1.4 lifts that condition for
-  random arrivals. The block as a whole sustains about 1.75 hits per cycle, which the two single-port
-  event SRAMs set, and about 1.6 with random hit counts, since an event's last word is often
-  half empty. Above that rate whole events are dropped, counted and flagged.
+  to eight in a bank in one crossing. In release 1.3 that holds only with at most one word
+  a crossing that carries two hits for one bank, and release 1.4 lifts that condition. The
+  block as a whole sustains about 1.75 hits per cycle, which the two single-port event SRAMs
+  set, and about 1.6 with random hit counts, since an event's last word is often half
+  empty. Above that rate whole events are dropped, counted and flagged.
 * A lane frame must reach the pins between the strobe of its crossing and eight crossings
   later.
 * The elastic buffer moves only on idle words, so each lane must carry idle words for the
   buffer to follow drift.
 * Calibration entries are not reset and must be written after power-up.
 
-The sign-off command passes both levels of release 1.1 in its release run (run 030) and of
-release 1.2 in its release run (run 031), and release 1.3's partition in run 034 and release
-1.3's top in run 035, each also under its release bars. Release 1.3 is not signed off: its
-two levels passed in separate runs on a development build, and no ``make signoff-eco2`` has
-rebuilt and signed off both levels from a clean checkout, as the requirements ask. That run
-is left for the release that holds ECO 3 (*Maryport-BXA specification*, section ECO 3). The project's own scripts pass on both releases, flat timing included, and the kit's
-antenna deck made stricter finds no violation in release 1.3's top GDS (run 035). These
-counts of the specification are still missed, and each is listed in the project's open
-items:
+The sign-off command passes both levels of release 1.1 in its release run (run 030), of
+release 1.2 in its release run (run 031) and of release 1.4 in its release run (run 037),
+each also under its release bars, and release 1.4 is signed off. Release 1.3's partition
+passed in run 034 and its top in run 035, separately on a development build, so release 1.3
+is not signed off. The project's own scripts pass on release 1.4, flat timing included, and
+the kit's antenna deck made stricter finds no violation in release 1.4's top GDS (run 037).
+These counts of the specification are still missed, and each is listed in the project's
+open items:
 
 =================================== ========================================================
 Item                                State
@@ -450,9 +451,12 @@ Gray pointer buses                  four against eight, because the read pointer
                                     crosses (run 013)
 SRAMs                               18 at ``BANKS`` = 2 against the 26 of ``BANKS`` = 4, set
                                     at the first full-size synthesis (run 010)
-Cells                               28,659 a partition and 138,631 for the block at
+Cells                               30,215 a partition and 148,065 for the block at
                                     ``BANKS`` = 2, against the requirements' estimates there
-                                    of about 17,000 and 88,000 (run 030)
+                                    of about 17,000 and 88,000 (run 037)
+Partition utilization               64.201% routed against 62% within one point, because
+                                    ECO 3's deeper write queues add 18,928 um2 of cells in
+                                    the locked outline (run 037)
 =================================== ========================================================
 
 The rows hold no decap cells. Decap placed after routing broke a Metal1 rule beside the
@@ -462,7 +466,8 @@ grid's, which the static IR figures above do not depend on.
 
 What was not checked: metal density, the drop along the TopMetal2 straps from the chip's
 ring, and timing in a capture mode. The kit's antenna deck made stricter is a check on
-release 1.3's top GDS, which holds the partitions' too, and it finds 1,838 violations in that
-layout before its antenna repair (run 035). It is not a check of releases 1.1 and 1.2. The
+the top's GDS of releases 1.3 and 1.4, which holds the partitions' too, and it finds 1,838
+violations in the top's layout before its antenna repair (runs 035 and 037). It is not a
+check of releases 1.1 and 1.2. The
 bounded proofs of the elastic buffer show that an unread word can be overwritten when the rx
 clock runs far faster than ``clk_core`` for many cycles, which real clocks do not (run 013).
