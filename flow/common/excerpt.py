@@ -2,6 +2,7 @@
 # Sign-off run excerpt
 
 import json
+import re
 import sys
 
 if len(sys.argv) != 3:
@@ -17,6 +18,7 @@ for name, check in report["checks"].items():
     items = check.get("items", [])
     if status == "n/a":
         reason = (check.get("notes") or ["no reason given"])[0]
+        reason = re.sub(r"\.\./[^\s,]+", "<a path outside the checkout>", reason)
         lines.append(f"N/A   {name:12s} {reason}")
     else:
         passed = sum(1 for item in items if item.get("status") == "pass")
