@@ -112,15 +112,19 @@ early-bxa_top: $(B)/bxa_top/detail_place/detail_place.def
 layout-check-%: $(B)/%/final/final.gds
 	signoff run signoff/$*.toml --only macros,grid,routing,sdc,constrained,slack -j 2 --out $(B)/signoff/$*.layout
 
-# Continuous integration: lock, design, bench, mutants and coverage with the reference model's own
-# cases, beside both levels through routing with their early sign-off, floorplan, equivalence and
-# layout checks. Run it with make -j 8: the levels' stages run in order, the checks beside them.
-ci: ci-function ci-bxa_lane ci-bxa_top
+# Continuous integration of the current release, release 1.4: lock, design, bench, mutants and
+# coverage with the reference model's own cases, beside both levels through routing with their
+# early sign-off, floorplan, equivalence and layout checks. Run it with make -j 8: the levels'
+# stages run in order, the checks beside them.
+ci: ci-eco3
 	@echo "ci: every check passed"
 
+# The same checks of release 1.1, outside CI
+ci-release-1.1: ci-function ci-bxa_lane ci-bxa_top
+
 # Each configuration with a bench list of its own gets its function run. They go beside the
-# layouts, which are the longest jobs, so each takes two bench jobs.
-CI_JOBS ?= 2
+# layouts, which are the longest jobs, so each takes three bench jobs.
+CI_JOBS ?= 3
 
 ci-function: ci-function-bxa_lane ci-function-bxa_top
 	python3 model/bxa_model.py --self-test
@@ -130,10 +134,13 @@ ci-function-bxa_lane ci-function-bxa_top: ci-function-%:
 
 ci-bxa_lane ci-bxa_top: ci-%: % early-% check-floorplan-% equiv-% layout-check-%
 
-# Every level from a clean checkout to GDS, the full sign-off run of each, and the project's
-# own scripts. The partition's run goes beside the top's flow, and the top's run follows it,
-# since the top's verdict reads the partition's.
-signoff:
+# Sign-off of the current release, release 1.4, from a clean checkout
+signoff: signoff-eco3
+
+# Release 1.1's levels from a clean checkout to GDS, the full sign-off run of each, and the
+# project's own scripts. The partition's run goes beside the top's flow, and the top's run
+# follows it, since the top's verdict reads the partition's.
+signoff-release-1.1:
 	$(MAKE) -j 2 signoff-bxa_lane signoff-bxa_top
 	$(MAKE) own-checks
 	$(MAKE) own-negative
@@ -151,7 +158,8 @@ own-checks: scan-shift-bxa_lane scan-shift-bxa_top xcheck-bxa_lane xcheck-bxa_to
 own-negative: scan-shift-negative xcheck-negative latency-negative targets-negative \
   gray-table-negative handoff-compare-negative
 
-.PHONY: ci ci-function ci-function-bxa_lane ci-function-bxa_top ci-bxa_lane ci-bxa_top signoff signoff-bxa_lane signoff-bxa_top own-checks own-negative
+.PHONY: ci ci-release-1.1 ci-function ci-function-bxa_lane ci-function-bxa_top ci-bxa_lane ci-bxa_top
+.PHONY: signoff signoff-release-1.1 signoff-bxa_lane signoff-bxa_top own-checks own-negative
 
 # Every testbench run in the four-state simulator, outside CI
 sim-bench:

@@ -57,10 +57,8 @@ signoff-eco1:
 .PHONY: own-checks-eco1 own-negative-eco1 signoff-bxa_lane_eco1 signoff-bxa_top_eco1
 .PHONY: release-bxa_lane_eco1 release-bxa_top_eco1 signoff-eco1
 
-# Continuous integration of the ECO: function checks on the patched copy, and both levels'
-# ECO through routing with equivalence, the frozen comparison and the layout checks
-ci: ci-eco1
-
+# Checks of the ECO outside CI: function checks on the patched copy, and both levels' ECO through
+# routing with equivalence, the frozen comparison and the layout checks
 ci-eco1: ci-eco1-function ci-eco1-bxa_lane ci-eco1-bxa_top
 
 ci-eco1-function: ci-eco1-function-bxa_lane ci-eco1-function-bxa_top

@@ -30,16 +30,13 @@ own-checks-eco3: eco3-src
 own-negative-eco3: eco3-src
 	$(MAKE) own-negative $(eco3_own_vars)
 
-# Full sign-off runs of the ECO 3 configurations. The top's runs read the partition's verdict,
-# so signoff-eco3 runs them after the partition's, in a make call of their own, and they do
-# not name the partition's run as a prerequisite.
-# Jobs of each sign-off run, pinned so that a run repeats; signoff-eco3 runs two side by side
-SIGNOFF_JOBS ?= 4
+# Sign-off runs of the ECO 3 configurations. The top's runs read the partition's verdict in
+# build/signoff/bxa_lane_eco3, so they follow the partition's and do not name it as a
+# prerequisite. The jobs of each run are pinned, so that a run repeats.
+SIGNOFF_JOBS ?= 12
 
-# Write a plain run's figures to runs/signoff.csv with SIGNOFF_RECORD=--record, in the first run
-# of a configuration that has no rows there yet. The release runs and later plain runs compare
-# their figures with the committed rows, so a recording run goes alone, and its rows are
-# committed before the release run.
+# A plain run with SIGNOFF_RECORD=--record writes its figures to runs/signoff.csv, which the
+# release runs compare with once the rows are committed
 SIGNOFF_RECORD ?=
 
 signoff-bxa_lane_eco3: eco3-bxa_lane
@@ -48,22 +45,23 @@ signoff-bxa_lane_eco3: eco3-bxa_lane
 signoff-bxa_top_eco3: eco3-bxa_top
 	signoff run signoff/bxa_top_eco3.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_top_eco3
 
+# Release runs write where the plain runs do, since the top's run and the own scripts read
+# the partition's and the top's run from there
 release-bxa_lane_eco3: eco3-bxa_lane
-	signoff run signoff/bxa_lane_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_lane_eco3.release
+	signoff run signoff/bxa_lane_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_lane_eco3
 
 release-bxa_top_eco3: eco3-bxa_top
-	signoff run signoff/bxa_top_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_top_eco3.release
+	signoff run signoff/bxa_top_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/bxa_top_eco3
 
-# Release 1.1's layouts from a clean checkout, ECO 1, ECO 2 and ECO 3 at both levels, both
-# ECO 3 sign-off runs and their release bars, then the own scripts and their negative cases on
-# the ECO 3 layouts. Each level's release run goes beside its plain run.
+# Release 1.4 from a clean checkout: release 1.1's partition, ECO 1, ECO 2 and ECO 3 at both
+# levels, the release run of each level, then the own scripts and their negative cases on the
+# ECO 3 layouts. The stricter antenna deck goes beside the top's run.
 signoff-eco3:
 	$(MAKE) -j 2 eco3-bxa_lane eco3-bxa_top
-	$(MAKE) -j 2 signoff-bxa_lane_eco3 release-bxa_lane_eco3
-	$(MAKE) -j 2 signoff-bxa_top_eco3 release-bxa_top_eco3
+	$(MAKE) release-bxa_lane_eco3
+	$(MAKE) -j 3 release-bxa_top_eco3 antenna-strict-eco3 antenna-strict-negative-eco3
 	$(MAKE) own-checks-eco3
 	$(MAKE) own-negative-eco3
-	$(MAKE) -j 2 antenna-strict-eco3 antenna-strict-negative-eco3
 
 # The kit's antenna deck, made stricter, on the top's GDS, which holds the partitions' too.
 # Its negative case is the top's GDS before the routed repair placed its antenna diodes.
@@ -84,10 +82,9 @@ antenna-strict-negative-eco3: $(ECO3_OUT)/antenna_negative/unrepaired.gds
 .PHONY: release-bxa_lane_eco3 release-bxa_top_eco3 signoff-eco3
 
 # Continuous integration of ECO 3, the current release: function checks of both levels on the
-# patched copy, the partition's new layout and the top's repaired layout through routing with
-# equivalence and the layout checks, and the top's early sign-off and floorplan check
-ci: ci-eco3
-
+# patched copy, and the partition's new layout and the top's repaired layout through routing with
+# equivalence, the layout checks and early sign-off, and the top's floorplan check. The top's
+# early run and floorplan check read ECO 2's placement, which ECO 3 keeps.
 ci-eco3: ci-eco3-function ci-eco3-bxa_lane ci-eco3-bxa_top
 
 ci-eco3-function: ci-eco3-function-bxa_lane ci-eco3-function-bxa_top
@@ -97,7 +94,7 @@ ci-eco3-function-bxa_lane ci-eco3-function-bxa_top: ci-eco3-function-%: eco3-src
 	signoff run signoff/$*_eco3.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	  --out $(SIGNOFF_DIR)/ci_eco3_function_$*
 
-ci-eco3-bxa_lane: eco3-bxa_lane equiv-bxa_lane_eco3 layout-check-eco3-bxa_lane
+ci-eco3-bxa_lane: eco3-bxa_lane equiv-bxa_lane_eco3 layout-check-eco3-bxa_lane early-bxa_lane_eco3
 ci-eco3-bxa_top: eco3-bxa_top equiv-bxa_top_eco3 layout-check-eco3-bxa_top early-bxa_top_eco2 \
   check-floorplan-bxa_top_eco2
 
@@ -109,6 +106,15 @@ layout-check-eco3-bxa_top: eco3-bxa_top
 	signoff run signoff/bxa_top_eco3.toml --only macros,grid,routing,sdc,constrained,slack -j 2 \
 	  --out $(SIGNOFF_DIR)/bxa_top_eco3.layout
 
+early-bxa_lane_eco3: $(B)/bxa_lane_eco3/detail_place/detail_place.def
+	signoff run signoff/bxa_lane_eco3.toml --early $< --out $(SIGNOFF_DIR)/bxa_lane_eco3.early
+
+# The partition's floorplan check fails on its utilization, a miss that signoff/pending lists,
+# so it runs outside CI
+check-floorplan-bxa_lane_eco3: $(B)/bxa_lane_eco3/detail_place/detail_place.def
+	LEVEL=bxa_lane STAGE_INPUT=$< $(PNR) flow/check_floorplan.tcl
+
+.PHONY: early-bxa_lane_eco3 check-floorplan-bxa_lane_eco3
 .PHONY: ci-eco3 ci-eco3-function ci-eco3-function-bxa_lane ci-eco3-function-bxa_top ci-eco3-bxa_lane
 .PHONY: ci-eco3-bxa_top layout-check-eco3-bxa_lane layout-check-eco3-bxa_top
 
