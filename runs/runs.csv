@@ -74,3 +74,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 036,2026-12-26,bxa_top,finish,0.065,0.000,0.125,,0,8057039
 037,2026-12-26,bxa_lane,slack,0.071,0.000,0.094,,,1563831
 037,2026-12-26,bxa_top,slack,0.075,0.000,0.117,,,8057039
+038,2026-12-26,bxa_lane,slack,0.071,0.000,0.094,,,1563831
+038,2026-12-26,bxa_top,slack,0.075,0.000,0.117,,,8057039
