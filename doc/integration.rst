@@ -10,11 +10,11 @@ event builder, the register decode and the two event queues. The ports and regis
 specified in *Maryport-BXA interface* and the design in *Maryport-BXA specification*. This
 note gives what you need to place, clock, power and test the block on the chip.
 
-The figures below are from run 030, the release run of release 1.1, which built both
-levels from a clean checkout of commit 1dbb371 and ran the full sign-off of each. The
-sections on releases 1.2 to 1.4 give what each later release changes, and release 1.4 is the
-current one. The last section lists the targets of the specification that the block still
-misses.
+This note describes release 1.4, the current release. Its figures are from run 038, the
+release run of release 1.4, which built every level from a clean checkout of commit 002f8bf
+and ran the sign-off command under its release bars at both levels. The sections on releases
+1.2 to 1.4 give what each release changed, and the last section lists the targets of the
+specification that the block still misses.
 
 Outline
 -------
@@ -26,8 +26,8 @@ wire or pin lies outside the die area.
 ============ ============================ ============================ ===================== ===
 Level        Die (um)                     Core (um)                    Core origin (um)      Run
 ============ ============================ ============================ ===================== ===
-``bxa_top``  3,528.96 x 2,268.00          3,513.60 x 2,252.88          7.68, 7.56            030
-``bxa_lane`` 816.00 x 1,916.46            800.64 x 1,901.34            7.68, 7.56            030
+``bxa_top``  3,528.96 x 2,283.12          3,513.60 x 2,268.00          7.68, 7.56            038
+``bxa_lane`` 816.00 x 1,916.46            800.64 x 1,901.34            7.68, 7.56            038
 ============ ============================ ============================ ===================== ===
 
 The partitions are placed unrotated at a height of 30.24 um, at x = 7.68, 873.60, 1,839.36
@@ -36,10 +36,11 @@ and 2,705.28 um. The plain channels between partitions 0 and 1 and between 2 and
 core is 4 x 816.00 + 2 x 49.92 + 149.76 = 3,513.60 um wide. Below the partitions the top
 has a strip of three standard-cell rows that holds a buffer beneath each of the 264 rx
 ports. With the partitions' 10 um halo the strip is 22.68 um tall. The top strip above the
-partitions is 313.74 um tall, so the core is 22.68 + 1,916.46 + 313.74 = 2,252.88 um tall.
+partitions is 328.86 um tall, so the core is 22.68 + 1,916.46 + 328.86 = 2,268.00 um tall.
 
 The partition's core is sized for its cell growth up to routing and held under its die
-ceiling. Its routed utilization is 62.96% in the partition's sign-off of run 030.
+ceiling. Its routed utilization is 64.20% in the partition's sign-off of run 038, which
+misses the target of 62% within one point (see Limits and open items).
 
 Pins
 ----
@@ -50,7 +51,7 @@ the block.
 
 South edge, west to east, in the PHY's order. Each lane's pins lie directly below the
 ``rx_`` pins of its partition, and the uplinks lie at the foot of the corridor. The x
-ranges are pin centres in run 030.
+ranges are pin centres in run 038.
 
 ===================================================== ======== ========================
 Pins                                                  Count    x (um)
@@ -77,11 +78,11 @@ Pins                                                  Count    x (um)
 ===================================================== ======== ========================
 ``scan_in[9:0]``, ``scan_out[9:0]`` (lane 0)          20       28.32 to 490.08
 ``scan_in[19:10]``, ``scan_out[19:10]`` (lane 1)      20       894.24 to 1,356.00
-``clk_core``, ``rst_n``, ``bx_strobe``                3        1,734.24 to 1,736.16
-``cfg_ack``, ``cfg_addr``, ``cfg_rdata``,             83       1,737.12 to 1,815.84
+``clk_core``, ``rst_n``, ``bx_strobe``                3        1,694.88 to 1,696.80
+``cfg_ack``, ``cfg_addr``, ``cfg_rdata``,             83       1,697.76 to 1,776.48
 ``cfg_req``, ``cfg_wdata``, ``cfg_we``
-``scan_clk``, ``scan_mode``, ``scan_en``              3        1,816.80 to 1,818.72
-``scan_in[47:40]``, ``scan_out[47:40]`` (top)         16       1,819.68 to 1,834.08
+``scan_clk``, ``scan_mode``, ``scan_en``              3        1,777.44 to 1,779.36
+``scan_in[47:40]``, ``scan_out[47:40]`` (top)         16       1,780.32 to 1,794.72
 ``scan_in[29:20]``, ``scan_out[29:20]`` (lane 2)      20       1,860.00 to 2,321.76
 ``scan_in[39:30]``, ``scan_out[39:30]`` (lane 3)      20       2,725.92 to 3,187.68
 ===================================================== ======== ========================
@@ -135,31 +136,33 @@ Clock latency at the chip
 
 The ``clk_core`` budgets count from the mean clock arrival at the top's own registers, not
 from the ``clk_core`` pin. The hand-off constraints give that reference as one register clock
-pin for each corner (see Hand-off files). The top's registers are balanced to the mean
-arrival at the partitions' registers. The budgets are therefore only met if the chip gives
-the PHY strip (which captures the uplinks) and the slow-control block (which drives the
-strobe and the register port) their ``clk_core`` with the latency below, counted from the
-edge at the block's ``clk_core`` pin. A difference in either direction comes out of the
-2.2 ns and 3.1 ns budgets, on one side of the pin or the other.
+pin for each corner (see Hand-off files). The top's clock tree is built to the mean arrival
+at the partitions' registers. The budgets are only met if the chip gives the PHY strip
+(which captures the uplinks) and the slow-control block (which drives the strobe and the
+register port) their ``clk_core`` with the latency below, counted from the edge at the
+block's ``clk_core`` pin. A difference in either direction comes out of the 2.2 ns and
+3.1 ns budgets, on one side of the pin or the other.
 
-======== ============== ================================ ================================
-Corner   Conditions     ``clk_core`` latency to give     ``rxN_clk`` mean inside, for
-                        outside                          reference only
-======== ============== ================================ ================================
-slow     1.08 V, 125 C  2.412 ns                         1.05 ns
-typical  1.20 V, 25 C   1.540 ns                         0.66 ns
-fast     1.32 V, -40 C  1.042 ns                         0.44 ns
-======== ============== ================================ ================================
+======== ============== ============================ ============================ ===
+Corner   Conditions     ``clk_core`` latency to      ``rxN_clk`` mean inside,     Run
+                        give outside                 for reference only
+======== ============== ============================ ============================ ===
+slow     1.08 V, 125 C  2.677 ns                     1.13 ns                      038
+typical  1.20 V, 25 C   1.702 ns                     0.71 ns                      038
+fast     1.32 V, -40 C  1.156 ns                     0.47 ns                      038
+======== ============== ============================ ============================ ===
 
-The ``clk_core`` latencies are the mean arrival at the top's registers that the top's
-sign-off reported for each corner in run 030 (its ``clock_arrival_clk_core_func`` figures).
-Flat timing of the same layouts gives a mean of 2.410 ns at the slow corner and
-1.041 ns at the fast one. The plan in *Maryport-BXA specification*, section
+Every figure of the table changed in release 1.4 (release 1.1 gave 2.412, 1.540 and
+1.042 ns for ``clk_core``). The ``clk_core`` latencies are the mean arrival at the top's
+registers that the top's sign-off reported for each corner (its
+``clock_arrival_clk_core_func`` figures). Flat timing of the same layouts gives the same
+mean, 2.677 ns at the slow corner and 1.156 ns at the fast one, and a mean of 2.501 ns and
+1.066 ns at the partitions' registers. The plan in *Maryport-BXA specification*, section
 External clock latency, allowed 4.65 ns at the slow corner.
 
 The ``rxN_clk`` figures are the mean arrival at the partition's rx registers, which the
-partition's sign-off reported in run 030 (its ``clock_arrival_rx_clk_func`` figures). The
-latest rx register was reached at 1.113 ns at the slow corner in flat timing of run 030.
+partition's sign-off reported (its ``clock_arrival_rx_clk_func`` figures). The latest rx
+register was reached at 1.232 ns at the slow corner in flat timing.
 
 The lane inputs count from the ``rxN_clk`` edge at the block's own pin, with no latency,
 because the top has no register of that clock outside the partitions. The PHY must
@@ -214,8 +217,8 @@ Power
 The block has one supply, ``VDD`` at 1.2 V, and its ground ``VSS``. The top's grid ends in
 straps on TopMetal2, 10 um wide, which run west to east across the whole die and carry no
 signal. ``VDD`` and ``VSS`` alternate 30 um apart at a 60 um pitch, 38 ``VSS`` straps
-centred from 19.56 to 2,239.56 um above the south edge and 37 ``VDD`` straps from 49.56 to
-2,209.56 um. Each strap is a pin of its net and reaches both the west and the east edge of
+centred from 19.61 to 2,239.56 um above the south edge and 38 ``VDD`` straps from 49.56 to
+2,269.56 um. Each strap is a pin of its net and reaches both the west and the east edge of
 the die. You connect the chip's supply ring to every strap at both ends. The partitions
 take their supply from these straps through their TopMetal1 pins.
 
@@ -230,15 +233,15 @@ add: 1% in the top and 2% in a partition. The sign-off IR check feeds each net o
 pins, so the drop along the TopMetal2 straps between the ring and the middle of the die is
 not in these figures. That drop belongs to the chip's own budget for the ring.
 
-================ ========== ========================= ========================= ===
+================ ========== ========================= ========================= ================
 Level            Limit      ``VDD``                   ``VSS``                   Run
-================ ========== ========================= ========================= ===
-``bxa_top``      1%         0.087% (1.04 mV)          0.071% (0.85 mV)          030
-``bxa_lane``     2%         0.026% (0.31 mV)          0.026% (0.31 mV)          030
-================ ========== ========================= ========================= ===
+================ ========== ========================= ========================= ================
+``bxa_top``      1%         0.097% (1.17 mV)          0.064% (0.77 mV)          038
+``bxa_lane``     2%         0.026% (0.31 mV)          0.026% (0.31 mV)          038, unchanged
+================ ========== ========================= ========================= ================
 
-These figures are from the sign-off runs of run 030, at the typical corner and the power of
-the workload run. The block draws 257.3 mW, of which each partition takes 48.1 mW.
+These figures are from the sign-off runs of run 038, at the typical corner and the power of
+the workload run. The block draws 286.5 mW, of which each partition takes 51.9 mW.
 
 Metal fill
 ----------
@@ -259,14 +262,14 @@ chains, one port each way per chain.
 ============ ============ ======================== ============ =========================
 Level        Chains       Ports                    Flops        Functional clock
 ============ ============ ======================== ============ =========================
-``u_laneN``  chain 0      ``scan_in[10N]``,        608          ``rxN_clk``
+``u_laneN``  chain 0      ``scan_in[10N]``,        609          ``rxN_clk``
                           ``scan_out[10N]``
-``u_laneN``  chains 1-9   ``scan_in[10N+9:10N+1]`` 571 or 572   ``clk_core``
-``bxa_top``  chains 40-47 ``scan_in[47:40]``       655 or 656   ``clk_core``
+``u_laneN``  chains 1-9   ``scan_in[10N+9:10N+1]`` 592 or 593   ``clk_core``
+``bxa_top``  chains 40-47 ``scan_in[47:40]``       693 or 694   ``clk_core``
 ============ ============ ======================== ============ =========================
 
-The lengths are those that the chain stitching gave in run 030 (5,749 flops a partition
-and 5,246 in the top). The longest chain has 656 flops, so one load takes 656
+The lengths are those that the chain stitching gave to the layouts of run 038 (5,944 flops a
+partition and 5,549 in the top). The longest chain has 694 flops, so one load takes 694
 cycles of ``scan_clk``.
 
 Shift mode. Set ``scan_mode`` and ``scan_en`` to 1 and hold ``rst_n`` at 1. Every flop then
@@ -276,23 +279,25 @@ wiring.
 
 The block's ``scan_clk`` pin drives a fixed buffer distribution: a buffer beside the pin
 feeds the top's test clock mux and one buffer for each half of the row of partitions, each of
-which feeds a buffer above each partition's ``scan_clk`` pin. In shift, the top's sign-off
-reported a mean ``scan_clk`` arrival at the registers of 3.611 ns at the slow corner and
-1.577 ns at the fast one (run 030, its ``clock_arrival_scan_clk_shift`` figures), and flat
-timing read a spread of 0.604 ns across all 28,260 registers at the slow corner.
+which feeds a buffer above each partition's ``scan_clk`` pin. Three delay cells ahead of the top's test clock mux balance the
+top's registers with the partitions'. In shift, the top's sign-off reported a mean
+``scan_clk`` arrival at the registers of 3.666 ns at the slow corner and 1.625 ns at the
+fast one (run 038, its ``clock_arrival_scan_clk_shift`` figures), and flat timing read a
+spread of 0.933 ns across all 29,343 registers at the slow corner.
 
 Functional mode. ``scan_mode`` and ``scan_en`` are 0. Each ``scan_out`` shows the last flop
 of its chain, which can be a data register that reset does not clear, so it carries no
 meaning outside shift.
 
 Capture is not a signed-off mode. The scan shift simulation passed every bit of every chain
-of both routed levels in run 030.
+of both routed levels in run 038.
 
 Hand-off files
 --------------
 
-``make handoff`` collects the views of each level in ``build/handoff/LEVEL/``, with LEVEL
-``bxa_top`` or ``bxa_lane``. The chip needs the top's files. The partition's are included
+``make handoff-eco3`` collects release 1.4's views of each level in
+``build/eco3/handoff/LEVEL/``, with LEVEL ``bxa_top`` or ``bxa_lane``, after the sign-off runs
+of ``make signoff``. (``make handoff`` writes release 1.1's views into ``build/handoff/``.) The chip needs the top's files. The partition's are included
 for a flat check of the hierarchy.
 
 =============================== ======================== ===================================
@@ -318,7 +323,8 @@ File                            Corners and modes        Content
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each
 Liberty view is compared port by port with flat timing of its routed layout and parasitics
-(``make handoff-compare``), and a port passes when the two differ by at most 100 ps. The
+(``make handoff-compare``, which ``make own-checks-eco3`` runs on release 1.4), and a port
+passes when the two differ by at most 100 ps. The
 tolerance is needed because the partition's views are written from the flow's own
 extraction, whose slow-corner delays can read up to 2% apart from those of the sign-off
 parasitics. The comparison reports ``rst_n`` but does not judge it, because its bound
@@ -326,8 +332,12 @@ ignores clock latency, which a view's setup arc cannot express. The reset is tim
 instead (``make flat-timing``), and you must not use the ``rst_n`` arc of a view for the
 reset's timing at the chip.
 
-In run 030 every case passed, and the worst difference outside ``rst_n`` was 64 ps, at
-``cfg_rdata[2]`` of the partition in shift at the slow corner.
+In run 038 every case passed. The worst difference outside ``rst_n`` was 96 ps, 4 ps inside
+the tolerance, at the hold of the partition's input ``cfg_core_reset`` in the functional
+mode at the slow corner. The view asks for that input to change no earlier than 0.655 ns
+after the clock, where flat timing of the layout needs 0.560 ns, so the view errs on the safe
+side. The 2% of the extraction does not account for a difference of that size at a hold,
+and its cause has not been found.
 
 Most port budgets count from the mean clock arrival at the registers of the level (see Clock
 latency at the chip). The project's constraints find that arrival with a helper of the
@@ -394,12 +404,13 @@ adds no register and no port. For the chip it changes the following:
   header are dropped and counted in ``UNLOCKED_HITS`` (*Maryport-BXA interface*, section
   Lane words).
 * The top's outline is 15.12 um taller (3,528.96 by 2,283.12 um), because its strip holds
-  the event builder's larger table. The partition's outline, pins and LEF are release 1.1's.
+  the event builder's larger table. Its grid has one more ``VDD`` strap, and the north pins
+  from ``clk_core`` to ``scan_out[47:40]`` lie 39.36 um further west. The partition's
+  outline, pins and LEF are release 1.1's.
 * In shift, three delay cells ahead of the top's test clock mux balance the top's registers
-  with the partitions'. The top's sign-off reports a mean ``scan_clk`` arrival at the
-  registers of 3.667 ns at the slow corner and 1.623 ns at the fast one, and flat timing
-  reads the arrivals at all 28,687 registers from 3.251 to 4.061 ns at the slow corner
-  (run 035).
+  with the partitions' (see Scan).
+* A lane sustains half a hit per core cycle for random hits only with at most one word a
+  crossing that carries two hits for one bank.
 * The hand-off constraints come per mode and corner and carry their clock references (see
   Hand-off files). ``make handoff-eco2`` writes release 1.3's views into
   ``build/eco2/handoff``.
@@ -408,14 +419,16 @@ Release 1.4
 -----------
 
 Release 1.4 is release 1.3 with ECO 3 (*Maryport-BXA specification*, section ECO 3), and it
-is signed off (run 037). It adds no register and no port. Each lane holds
+is signed off (run 038). It adds no register and no port. Each lane holds
 its rate for random hits without release 1.3's condition on words that carry two hits for
 one bank, because each bank's write queue holds six hits and a slot read-out goes ahead of
 the queue while fewer than three hits wait. Fewer hits are then counted in ``QUEUE_FULL``
 and fewer records in ``LATE0`` to ``LATE3``. The partition is laid out again with release
 1.1's pins, outline and obstructions, so only the antenna figures of its LEF pins change,
-and its GDS, netlist, parasitics and timing views are new. The top keeps release 1.3's
-layout with a timing repair. ``make handoff-eco3`` writes release 1.4's views into
+and its GDS, netlist, parasitics, timing views and scan chain lengths are new. The top keeps
+release 1.3's layout with a timing repair. The mean ``clk_core`` arrival at the top's
+registers is later than in release 1.1, so the chip must give ``clk_core`` the latency of
+release 1.4 (see Clock latency at the chip). ``make handoff-eco3`` writes release 1.4's views into
 ``build/eco3/handoff``.
 
 Limits and open items
@@ -424,9 +437,8 @@ Limits and open items
 The design works within these stated limits:
 
 * Each lane sustains half a hit per core cycle at ``BANKS`` = 2, for random hits with up
-  to eight in a bank in one crossing. In release 1.3 that holds only with at most one word
-  a crossing that carries two hits for one bank, and release 1.4 lifts that condition. The
-  block as a whole sustains about 1.75 hits per cycle, which the two single-port event SRAMs
+  to eight in a bank in one crossing. A second crossing of four words with two hits for one
+  bank, straight after such a crossing, overflows that bank's write queue. The block as a whole sustains about 1.75 hits per cycle, which the two single-port event SRAMs
   set, and about 1.6 with random hit counts, since an event's last word is often half
   empty. Above that rate whole events are dropped, counted and flagged.
 * A lane frame must reach the pins between the strobe of its crossing and eight crossings
@@ -436,11 +448,11 @@ The design works within these stated limits:
 * Calibration entries are not reset and must be written after power-up.
 
 The sign-off command passes both levels of release 1.1 in its release run (run 030), of
-release 1.2 in its release run (run 031) and of release 1.4 in its release run (run 037),
-each also under its release bars, and release 1.4 is signed off. Release 1.3's partition
+release 1.2 in its release run (run 031), each also under its release bars, and of release
+1.4 under its release bars in one ``make signoff`` (run 038), so release 1.4 is signed off. Release 1.3's partition
 passed in run 034 and its top in run 035, separately on a development build, so release 1.3
 is not signed off. The project's own scripts pass on release 1.4, flat timing included, and
-the kit's antenna deck made stricter finds no violation in release 1.4's top GDS (run 037).
+the kit's antenna deck made stricter finds no violation in release 1.4's top GDS (run 038).
 These counts of the specification are still missed, and each is listed in the project's
 open items:
 
@@ -453,10 +465,10 @@ SRAMs                               18 at ``BANKS`` = 2 against the 26 of ``BANK
                                     at the first full-size synthesis (run 010)
 Cells                               30,215 a partition and 148,065 for the block at
                                     ``BANKS`` = 2, against the requirements' estimates there
-                                    of about 17,000 and 88,000 (run 037)
+                                    of about 17,000 and 88,000 (run 038)
 Partition utilization               64.201% routed against 62% within one point, because
                                     ECO 3's deeper write queues add 18,928 um2 of cells in
-                                    the locked outline (run 037)
+                                    the locked outline (run 038)
 =================================== ========================================================
 
 The rows hold no decap cells. Decap placed after routing broke a Metal1 rule beside the
@@ -467,7 +479,7 @@ grid's, which the static IR figures above do not depend on.
 What was not checked: metal density, the drop along the TopMetal2 straps from the chip's
 ring, and timing in a capture mode. The kit's antenna deck made stricter is a check on
 the top's GDS of releases 1.3 and 1.4, which holds the partitions' too, and it finds 1,838
-violations in the top's layout before its antenna repair (runs 035 and 037). It is not a
+violations in the top's layout before its antenna repair (runs 035 and 038). It is not a
 check of releases 1.1 and 1.2. The
 bounded proofs of the elastic buffer show that an unread word can be overwritten when the rx
 clock runs far faster than ``clk_core`` for many cycles, which real clocks do not (run 013).

@@ -592,7 +592,7 @@ ECO 1
 
 Release 1.2 is release 1.1 with ECO 1, made as a functional ECO on release 1.1's routed
 layouts. The RTL, testbench, model and flow scripts of release 1.1 stay as they are, so
-``make signoff`` still builds and signs off release 1.1. The ECO's RTL, testbench and model
+make still builds release 1.1, and ``make signoff-release-1.1`` signs it off. The ECO's RTL, testbench and model
 changes are patches in ``eco/eco1/``, which make applies to a copy under
 ``build/eco1/src``.
 
@@ -688,9 +688,9 @@ timing repair stage (``flow/bxa_top/eco3_finish.tcl``) mends the paths that the 
 partition's views move, on the extracted routes, before the rows are filled again.
 
 The sign-off configurations ``bxa_lane_eco3`` and ``bxa_top_eco3`` hold the limits of their
-level unchanged, with no frozen comparison, since both layouts are new. ``make signoff-eco3``
-rebuilds release 1.1's layouts, ECO 1, ECO 2 and ECO 3 at both levels, both sign-off runs
-and their release bars, and the project's own scripts on release 1.4's layouts.
+level unchanged, with no frozen comparison, since both layouts are new. ``make signoff``
+builds release 1.1's and ECO 1's partition and ECO 2 and ECO 3 at both levels, runs the
+release bars of both levels, and the project's own scripts on release 1.4's layouts.
 
 Test plan
 ---------
