@@ -152,8 +152,8 @@ typical  1.20 V, 25 C   1.702 ns                     0.71 ns                    
 fast     1.32 V, -40 C  1.156 ns                     0.47 ns                      038
 ======== ============== ============================ ============================ ===
 
-Every figure of the table changed in release 1.4 (release 1.1 gave 2.412, 1.540 and
-1.042 ns for ``clk_core``). The ``clk_core`` latencies are the mean arrival at the top's
+Every figure of the table differs from release 1.1's, which gave 2.412, 1.540 and 1.042 ns
+for ``clk_core``. The ``clk_core`` latencies are the mean arrival at the top's
 registers that the top's sign-off reported for each corner (its
 ``clock_arrival_clk_core_func`` figures). Flat timing of the same layouts gives the same
 mean, 2.677 ns at the slow corner and 1.156 ns at the fast one, and a mean of 2.501 ns and
@@ -279,11 +279,12 @@ wiring.
 
 The block's ``scan_clk`` pin drives a fixed buffer distribution: a buffer beside the pin
 feeds the top's test clock mux and one buffer for each half of the row of partitions, each of
-which feeds a buffer above each partition's ``scan_clk`` pin. Three delay cells ahead of the top's test clock mux balance the
-top's registers with the partitions'. In shift, the top's sign-off reported a mean
-``scan_clk`` arrival at the registers of 3.666 ns at the slow corner and 1.625 ns at the
-fast one (run 038, its ``clock_arrival_scan_clk_shift`` figures), and flat timing read a
-spread of 0.933 ns across all 29,343 registers at the slow corner.
+which feeds a buffer above each partition's ``scan_clk`` pin. Three delay cells ahead of
+the top's test clock mux balance the top's registers with the partitions'. In shift, the
+top's sign-off reported a mean ``scan_clk`` arrival at the registers of 3.666 ns at the slow
+corner and 1.625 ns at the fast one (run 038, its ``clock_arrival_scan_clk_shift``
+figures), and flat timing read a spread of 0.933 ns across all 29,343 registers at the slow
+corner.
 
 Functional mode. ``scan_mode`` and ``scan_en`` are 0. Each ``scan_out`` shows the last flop
 of its chain, which can be a data register that reset does not clear, so it carries no
@@ -296,8 +297,9 @@ Hand-off files
 --------------
 
 ``make handoff-eco3`` collects release 1.4's views of each level in
-``build/eco3/handoff/LEVEL/``, with LEVEL ``bxa_top`` or ``bxa_lane``, after the sign-off runs
-of ``make signoff``. (``make handoff`` writes release 1.1's views into ``build/handoff/``.) The chip needs the top's files. The partition's are included
+``build/eco3/handoff/LEVEL/``, with LEVEL ``bxa_top`` or ``bxa_lane``, after the sign-off
+runs of ``make signoff``. (``make handoff`` writes release 1.1's views into
+``build/handoff/``.) The chip needs the top's files. The partition's are included
 for a flat check of the hierarchy.
 
 =============================== ======================== ===================================
@@ -324,13 +326,12 @@ File                            Corners and modes        Content
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each
 Liberty view is compared port by port with flat timing of its routed layout and parasitics
 (``make handoff-compare``, which ``make own-checks-eco3`` runs on release 1.4), and a port
-passes when the two differ by at most 100 ps. The
-tolerance is needed because the partition's views are written from the flow's own
-extraction, whose slow-corner delays can read up to 2% apart from those of the sign-off
-parasitics. The comparison reports ``rst_n`` but does not judge it, because its bound
-ignores clock latency, which a view's setup arc cannot express. The reset is timed flat
-instead (``make flat-timing``), and you must not use the ``rst_n`` arc of a view for the
-reset's timing at the chip.
+passes when the two differ by at most 100 ps. The tolerance is needed because the
+partition's views are written from the flow's own extraction, whose slow-corner delays can
+read up to 2% apart from those of the sign-off parasitics. The comparison reports ``rst_n``
+but does not judge it, because its bound ignores clock latency, which a view's setup arc
+cannot express. The reset is timed flat instead (``make flat-timing``), and you must not use
+the ``rst_n`` arc of a view for the reset's timing at the chip.
 
 In run 038 every case passed. The worst difference outside ``rst_n`` was 96 ps, 4 ps inside
 the tolerance, at the hold of the partition's input ``cfg_core_reset`` in the functional
@@ -428,19 +429,20 @@ and fewer records in ``LATE0`` to ``LATE3``. The partition is laid out again wit
 and its GDS, netlist, parasitics, timing views and scan chain lengths are new. The top keeps
 release 1.3's layout with a timing repair. The mean ``clk_core`` arrival at the top's
 registers is later than in release 1.1, so the chip must give ``clk_core`` the latency of
-release 1.4 (see Clock latency at the chip). ``make handoff-eco3`` writes release 1.4's views into
-``build/eco3/handoff``.
+release 1.4 (see Clock latency at the chip). ``make handoff-eco3`` writes release 1.4's
+views into ``build/eco3/handoff``.
 
 Limits and open items
 ---------------------
 
 The design works within these stated limits:
 
-* Each lane sustains half a hit per core cycle at ``BANKS`` = 2, for random hits with up
-  to eight in a bank in one crossing. A second crossing of four words with two hits for one
-  bank, straight after such a crossing, overflows that bank's write queue. The block as a whole sustains about 1.75 hits per cycle, which the two single-port event SRAMs
-  set, and about 1.6 with random hit counts, since an event's last word is often half
-  empty. Above that rate whole events are dropped, counted and flagged.
+* Each lane sustains half a hit per core cycle at ``BANKS`` = 2, for random hits with up to
+  eight in a bank in one crossing. A second crossing of four words with two hits for one
+  bank, straight after such a crossing, overflows that bank's write queue. The block as a
+  whole sustains about 1.75 hits per cycle, which the two single-port event SRAMs set, and
+  about 1.6 with random hit counts, since an event's last word is often half empty. Above
+  that rate whole events are dropped, counted and flagged.
 * A lane frame must reach the pins between the strobe of its crossing and eight crossings
   later.
 * The elastic buffer moves only on idle words, so each lane must carry idle words for the
@@ -449,12 +451,12 @@ The design works within these stated limits:
 
 The sign-off command passes both levels of release 1.1 in its release run (run 030), of
 release 1.2 in its release run (run 031), each also under its release bars, and of release
-1.4 under its release bars in one ``make signoff`` (run 038), so release 1.4 is signed off. Release 1.3's partition
-passed in run 034 and its top in run 035, separately on a development build, so release 1.3
-is not signed off. The project's own scripts pass on release 1.4, flat timing included, and
-the kit's antenna deck made stricter finds no violation in release 1.4's top GDS (run 038).
-These counts of the specification are still missed, and each is listed in the project's
-open items:
+1.4 under its release bars in one ``make signoff`` (run 038), so release 1.4 is signed off.
+Release 1.3's partition passed in run 034 and its top in run 035, separately on a
+development build, so release 1.3 is not signed off. The project's own scripts pass on
+release 1.4, flat timing included, and the kit's antenna deck made stricter finds no
+violation in release 1.4's top GDS (run 038). These counts of the specification are still
+missed, and each is listed in the project's open items:
 
 =================================== ========================================================
 Item                                State
