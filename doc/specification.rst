@@ -591,9 +591,9 @@ ECO 1
 -----
 
 Release 1.2 is release 1.1 with ECO 1, made as a functional ECO on release 1.1's routed
-layouts. The RTL, testbench, model and flow scripts of release 1.1 stay as they are, so
-make still builds release 1.1, and ``make signoff-release-1.1`` signs it off. The ECO's RTL, testbench and model
-changes are patches in ``eco/eco1/``, which make applies to a copy under
+layouts. The RTL, testbench, model and flow scripts of release 1.1 stay as they are, so make
+still builds release 1.1, and ``make signoff-release-1.1`` signs it off. The ECO's RTL,
+testbench and model changes are patches in ``eco/eco1/``, which make applies to a copy under
 ``build/eco1/src``.
 
 The ECO is a layout stage of each level (``make eco1-bxa_lane``, ``make eco1-bxa_top``).

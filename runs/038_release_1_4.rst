@@ -113,5 +113,6 @@ Not run
 so its GDS and LEF copies were not checked here. Metal fill and density, timing in a capture
 mode and decap before detailed routing were not run, as before.
 
-A CI dry run of 002f8bf from a clean clone passed in 89 minutes, at the lowest priority beside
-this run.
+Two CI dry runs of 002f8bf from clean clones passed: in 89 minutes at the lowest priority
+beside this run, and in 84 minutes with nothing beside it, of which the layouts and their
+checks took 26 and the function runs of the two configurations the rest.
